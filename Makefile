@@ -1,0 +1,29 @@
+RTL_UNITS := ibuf_sync ibuf_clock_gate ibuf_rx_in ibuf_elastic ibuf_classify ibuf_writer \
+             ibuf_desc_queue ibuf_port_regs ibuf_bank ibuf_packer ibuf_xbar ibuf_slot_out ibuf_sram
+RTL_FILES := rtl/ibuf_pkg.sv $(filter-out rtl/ibuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LINT_DIR := build/lint
+
+.PHONY: ci lint lock
+
+ci: lock lint
+
+lock:
+	signoff lock
+
+# LINT
+# The clock gate's kit cell gets a behavioural stand-in for Verilator, written at run time.
+$(LINT_DIR)/icg_stand_in.sv:
+	mkdir -p $(LINT_DIR)
+	printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);' \
+	  '  logic enable_latch;' \
+	  '  always_latch if (!CLK) enable_latch = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latch;' \
+	  'endmodule' > $@
+
+lint: $(LINT_DIR)/icg_stand_in.sv
+	@for unit in $(RTL_UNITS); do \
+	  echo "lint $$unit"; \
+	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	    --top-module $$unit $(RTL_FILES) tb/fakeram_256x128.v $(LINT_DIR)/icg_stand_in.sv || exit 1; \
+	done

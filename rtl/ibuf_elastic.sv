@@ -1,0 +1,173 @@
+// Gray-pointer elastic buffer from the receive clock to the core clock.
+module ibuf_elastic
+  import ibuf_pkg::*;
+(
+  input  logic                    rx_clk,
+  input  logic                    rx_reset_n,     // synchronized receive reset
+  input  logic                    scan_en,
+  output logic                    rx_ready,
+  output logic [5:0]              rx_fill,
+  input  logic                    write_valid,
+  input  logic [EB_WORD_BITS-1:0] write_word,
+  input  logic                    core_clk,
+  input  logic                    core_reset_n,
+  output logic                    core_clear,     // core side held in reset
+  output logic                    read_valid,
+  output logic [EB_WORD_BITS-1:0] read_word,
+  input  logic                    read_pop,
+  output logic                    wrq_high
+);
+
+  localparam int INDEX_BITS = $clog2(EB_DEPTH);
+  localparam int POINTER_BITS = INDEX_BITS + 1;
+
+  typedef logic [POINTER_BITS-1:0] pointer_t;
+
+  function automatic pointer_t binary_to_gray(pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t gray_to_binary(pointer_t value);
+    pointer_t result;
+    result[POINTER_BITS-1] = value[POINTER_BITS-1];
+    for (int bit_index = POINTER_BITS - 2; bit_index >= 0; bit_index--) begin
+      result[bit_index] = result[bit_index+1] ^ value[bit_index];
+    end
+    return result;
+  endfunction
+
+  // RESET HANDSHAKE
+  // Either reset clears both sides. A side that is reset keeps its request up until it
+  // has seen the other side in clear, and the receive side also waits for the core side
+  // to leave clear. Both pointers therefore read zero before either side runs again.
+  logic rx_request;
+  logic rx_clear;
+  logic core_request;
+  logic core_clear_rx;
+  logic rx_request_core;
+  logic rx_clear_core;
+
+  ibuf_sync u_core_clear_sync (
+    .clk(rx_clk),
+    .clear_n(1'b1),
+    .d(core_clear),
+    .q(core_clear_rx)
+  );
+
+  ibuf_sync u_rx_request_sync (
+    .clk(core_clk),
+    .clear_n(1'b1),
+    .d(rx_request),
+    .q(rx_request_core)
+  );
+
+  ibuf_sync u_rx_clear_sync (
+    .clk(core_clk),
+    .clear_n(1'b1),
+    .d(rx_clear),
+    .q(rx_clear_core)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    rx_request <= !rx_reset_n || (rx_request && !core_clear_rx);
+    rx_clear <= !rx_reset_n || rx_request || core_clear_rx;
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_request <= !core_reset_n || (core_request && !rx_clear_core);
+    core_clear <= !core_reset_n || core_request || rx_request_core;
+  end
+
+  assign rx_ready = !rx_clear;
+
+  // WRITE POINTER
+  pointer_t write_pointer;
+  pointer_t write_gray;
+  pointer_t read_gray;
+  pointer_t read_gray_rx;
+
+  ibuf_sync #(.WIDTH(POINTER_BITS)) u_read_pointer_sync (
+    .clk(rx_clk),
+    .clear_n(!rx_clear),
+    .d(read_gray),
+    .q(read_gray_rx)
+  );
+
+  assign rx_fill = 6'(write_pointer - gray_to_binary(read_gray_rx));
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_clear) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (write_valid) begin
+      write_pointer <= write_pointer + 1'b1;
+      write_gray <= binary_to_gray(write_pointer + 1'b1);
+    end
+  end
+
+  // STORAGE
+  logic [EB_DEPTH-1:0][EB_WORD_BITS-1:0] row_words;
+
+  for (genvar row = 0; row < EB_DEPTH; row++) begin : g_row
+    logic                    row_clk;
+    logic [EB_WORD_BITS-1:0] word;
+
+    ibuf_clock_gate u_row_gate (
+      .clk(rx_clk),
+      .enable(write_valid && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(row)),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      word <= write_word;
+    end
+
+    assign row_words[row] = word;
+  end
+
+  // READ POINTER
+  pointer_t read_pointer;
+  pointer_t write_gray_core;
+  pointer_t core_fill;
+
+  ibuf_sync #(.WIDTH(POINTER_BITS)) u_write_pointer_sync (
+    .clk(core_clk),
+    .clear_n(!core_clear),
+    .d(write_gray),
+    .q(write_gray_core)
+  );
+
+  assign core_fill = gray_to_binary(write_gray_core) - read_pointer;
+  assign read_valid = !core_clear && core_fill != '0;
+  assign read_word = row_words[read_pointer[INDEX_BITS-1:0]];
+
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      wrq_high <= 1'b0;
+    end else begin
+      if (read_pop) begin
+        read_pointer <= read_pointer + 1'b1;
+        read_gray <= binary_to_gray(read_pointer + 1'b1);
+      end
+      wrq_high <= core_fill >= pointer_t'(WRQ_HIGH_MARK);
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge rx_clk) begin
+    if (!rx_clear) begin
+      assert (rx_fill <= 6'(EB_DEPTH));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_clear) begin
+      assert (core_fill <= pointer_t'(EB_DEPTH));
+      assert (!read_pop || read_valid);
+    end
+  end
+
+endmodule
