@@ -1,5 +1,6 @@
 RTL_UNITS := ibuf_sync ibuf_clock_gate ibuf_rx_in ibuf_elastic ibuf_classify ibuf_writer \
-             ibuf_desc_queue ibuf_port_regs ibuf_bank ibuf_packer ibuf_xbar ibuf_slot_out ibuf_sram
+             ibuf_desc_queue ibuf_port_regs ibuf_port ibuf_bank ibuf_packer ibuf_xbar ibuf_slot_out ibuf_sram \
+             ibuf_apb ibuf_passthru ibuf_clock_mux
 RTL_FILES := rtl/ibuf_pkg.sv $(filter-out rtl/ibuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LINT_DIR := build/lint
 
@@ -11,14 +12,20 @@ lock:
 	signoff lock
 
 # LINT
-# The clock gate's kit cell gets a behavioural stand-in for Verilator, written at run time.
-$(LINT_DIR)/icg_stand_in.sv:
+# The kit cells of the clock gate and clock mux get behavioural stand-ins for Verilator, written at run time.
+$(LINT_DIR)/icg_stand_in.sv: Makefile
 	mkdir -p $(LINT_DIR)
 	printf '%s\n' \
 	  'module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);' \
 	  '  logic enable_latch;' \
 	  '  always_latch if (!CLK) enable_latch = ENA | SE;' \
 	  '  assign GCLK = CLK & enable_latch;' \
+	  'endmodule' \
+	  'module INVx2_ASAP7_75t_L (input logic A, output logic Y);' \
+	  '  assign Y = ~A;' \
+	  'endmodule' \
+	  'module AO22x2_ASAP7_75t_L (input logic A1, input logic A2, input logic B1, input logic B2, output logic Y);' \
+	  '  assign Y = (A1 & A2) | (B1 & B2);' \
 	  'endmodule' > $@
 
 lint: $(LINT_DIR)/icg_stand_in.sv
