@@ -1,6 +1,6 @@
 RTL_UNITS := ibuf_sync ibuf_clock_gate ibuf_rx_in ibuf_elastic ibuf_classify ibuf_writer \
              ibuf_desc_queue ibuf_port_regs ibuf_port ibuf_bank ibuf_packer ibuf_xbar ibuf_slot_out ibuf_sram \
-             ibuf_apb ibuf_passthru ibuf_clock_mux
+             ibuf_apb ibuf_passthru ibuf_clock_mux ibuf_regs ibuf_top
 RTL_FILES := rtl/ibuf_pkg.sv $(filter-out rtl/ibuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LINT_DIR := build/lint
 

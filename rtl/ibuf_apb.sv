@@ -86,7 +86,7 @@ module ibuf_apb (
 
   // APB STATE
 
-  assign start = psel && apb_state == APB_IDLE && !response;
+  assign start = psel && !penable && apb_state == APB_IDLE;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin

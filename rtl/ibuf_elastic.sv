@@ -37,21 +37,35 @@ module ibuf_elastic
   endfunction
 
   // RESET HANDSHAKE
-  // Either reset clears both sides. A side that is reset keeps its request up until it
-  // has seen the other side in clear, and the receive side also waits for the core side
-  // to leave clear. Both pointers therefore read zero before either side runs again.
+  // A reset on either side stops both sides (clear). A side zeroes its pointers (flush)
+  // only while it sees the other side stopped, and a reset request is held until the
+  // other side has flushed. Neither side therefore sees the other pointer jump while it
+  // runs, and both pointers read zero before either side runs again.
   logic rx_request;
   logic rx_clear;
+  logic rx_flush;
+  logic rx_flushed;
   logic core_request;
+  logic core_flush;
+  logic core_flushed;
   logic core_clear_rx;
+  logic core_flushed_rx;
   logic rx_request_core;
   logic rx_clear_core;
+  logic rx_flushed_core;
 
   ibuf_sync u_core_clear_sync (
     .clk(rx_clk),
     .clear_n(1'b1),
     .d(core_clear),
     .q(core_clear_rx)
+  );
+
+  ibuf_sync u_core_flushed_sync (
+    .clk(rx_clk),
+    .clear_n(1'b1),
+    .d(core_flushed),
+    .q(core_flushed_rx)
   );
 
   ibuf_sync u_rx_request_sync (
@@ -68,14 +82,26 @@ module ibuf_elastic
     .q(rx_clear_core)
   );
 
+  ibuf_sync u_rx_flushed_sync (
+    .clk(core_clk),
+    .clear_n(1'b1),
+    .d(rx_flushed),
+    .q(rx_flushed_core)
+  );
+
+  assign rx_flush = rx_clear && core_clear_rx;
+  assign core_flush = core_clear && rx_clear_core;
+
   always_ff @(posedge rx_clk) begin
-    rx_request <= !rx_reset_n || (rx_request && !core_clear_rx);
+    rx_request <= !rx_reset_n || (rx_request && !core_flushed_rx);
     rx_clear <= !rx_reset_n || rx_request || core_clear_rx;
+    rx_flushed <= rx_flush;
   end
 
   always_ff @(posedge core_clk) begin
-    core_request <= !core_reset_n || (core_request && !rx_clear_core);
+    core_request <= !core_reset_n || (core_request && !rx_flushed_core);
     core_clear <= !core_reset_n || core_request || rx_request_core;
+    core_flushed <= core_flush;
   end
 
   assign rx_ready = !rx_clear;
@@ -96,7 +122,7 @@ module ibuf_elastic
   assign rx_fill = 6'(write_pointer - gray_to_binary(read_gray_rx));
 
   always_ff @(posedge rx_clk) begin
-    if (rx_clear) begin
+    if (rx_flush) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else if (write_valid) begin
@@ -143,15 +169,19 @@ module ibuf_elastic
   assign read_word = row_words[read_pointer[INDEX_BITS-1:0]];
 
   always_ff @(posedge core_clk) begin
-    if (core_clear) begin
+    if (core_flush) begin
       read_pointer <= '0;
       read_gray <= '0;
+    end else if (read_pop) begin
+      read_pointer <= read_pointer + 1'b1;
+      read_gray <= binary_to_gray(read_pointer + 1'b1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
       wrq_high <= 1'b0;
     end else begin
-      if (read_pop) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray <= binary_to_gray(read_pointer + 1'b1);
-      end
       wrq_high <= core_fill >= pointer_t'(WRQ_HIGH_MARK);
     end
   end

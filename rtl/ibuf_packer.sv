@@ -48,15 +48,6 @@ module ibuf_packer
     return request & ~lower_set(request);
   endfunction
 
-  function automatic logic [2:0] encode(input logic [NUM_PORTS-1:0] one_hot);
-    logic [2:0] index;
-    index = '0;
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      index = index | (one_hot[i] ? 3'(i) : 3'd0);
-    end
-    return index;
-  endfunction
-
   function automatic logic [PAIR_BITS-1:0] advance_row(input logic [PAIR_BITS-1:0] row,
                                                        input logic high_class,
                                                        input logic [PAIR_BITS-1:0] split);
@@ -175,6 +166,17 @@ module ibuf_packer
   assign grant_port = any_high ? high_grant : low_grant;
   assign issued = can_issue && (spill_active || pick);
 
+  logic [2:0] grant_index;
+
+  always_comb begin
+    grant_index = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (grant_port[p]) begin
+        grant_index = 3'(p);
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       grant_queue[2*p + CLASS_HIGH] = any_high && high_grant[p];
@@ -257,7 +259,7 @@ module ibuf_packer
           spill_active <= 1'b1;
           spill_open <= 1'b0;
           spill_more <= picked_more;
-          spill_port <= encode(grant_port);
+          spill_port <= grant_index;
           spill_class <= any_high;
           spill_lane <= spill_left[1:0];
           spill_tail <= picked_length[2:0];
@@ -493,7 +495,7 @@ module ibuf_packer
       plan_spill_end <= spill_active && !spill_more;
       plan_spill_tail <= spill_tail;
       plan_new <= pick;
-      plan_new_port <= encode(grant_port);
+      plan_new_port <= grant_index;
       plan_new_class <= any_high;
       plan_carry <= can_issue && (pick ? spill_left[0] : (spill_more && spill_lane[0]));
     end
