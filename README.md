@@ -11,10 +11,10 @@ The design is not signed off and has not been synthesized. What exists:
 - the interface specification (`doc/interface.rst`) and the shared package (`rtl/ibuf_pkg.sv`),
 - the first RTL units of the partition (receive input, elastic buffer, classifier, writer, descriptor queue, port registers) and of the core pipeline (bank, packer, crossbar, slot output), with the project's own model of the SRAM macro. These units pass a Verilator lint and have not been simulated.
 
-- the partition module, the APB interface, the pass-through bus and the clock mux (lint only),
+- the partition module, the top module, the APB interface, the top registers, the pass-through bus and the clock mux (lint only),
 - the plan (`doc/plan.rst`) with planning figures and the design review table (`doc/design_review.rst`).
 
-Not yet written or not yet landed: the top module and register block, the reference model and testbench, the constraints and the flow.
+Not yet landed: the reference model and testbench, the constraints and the flow. No module has been simulated in the project's testbench or synthesized.
 
 ## Targets
 
