@@ -142,6 +142,7 @@ APB
 
 - Every access takes wait states while it crosses to the core clock and back. ``pslverr`` is low unless stated.
 - An access that starts while the core is in reset completes at once with ``pslverr`` and has no effect.
+- The APB side sees the end of a core reset through its own two-flop synchronizer, up to four core cycles and three ``pclk`` cycles after ``core_rst_n`` rises. An access that starts in that window may still complete with ``pslverr``.
 - An access under way when a core reset begins is carried out after the reset ends, on the reset values, and completes then.
 - While ``presetn`` is low, ``pready`` is low. An APB reset alone clears the APB interface, and the next access waits until a core-side access still under way has finished.
 - A read returns the register's value in the core cycle in which the access is carried out.

@@ -1,0 +1,1182 @@
+`timescale 1ns/1ps
+
+module ibuf_tb;
+  import ibuf_pkg::*;
+  import ibuf_model_pkg::*;
+
+  localparam real RX_HIGH_NS = 1.280;
+  localparam real RX_LOW_NS = 1.2797;             // 2.5597 ns in all
+  localparam real PCLK_HALF_NS = 5.0;
+  localparam longint unsigned RX_RESET_WINDOW_NS = 150;
+  localparam int RESET_SETTLE_CYCLES = 8;
+  localparam int APB_SEES_CORE_PCLKS = 3;
+  localparam int DS_STALL = 0;
+  localparam int DS_DRAIN = 1;
+  localparam int DS_RANDOM = 2;
+
+  // CLOCKS AND RESETS
+  real core_period = 1.0;
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic rx_clk [NUM_PORTS];
+  logic rx_rst_n [NUM_PORTS];
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [36:0] scan_in = '0;
+  logic [36:0] scan_out;
+
+  // MAC RECEIVE
+  logic [127:0] rx_data [NUM_PORTS];
+  logic rx_valid [NUM_PORTS];
+  logic rx_sop [NUM_PORTS];
+  logic rx_eop [NUM_PORTS];
+  logic [3:0] rx_empty [NUM_PORTS];
+  logic rx_error [NUM_PORTS];
+
+  // SLOT BUS
+  logic [255:0] slot_data;
+  logic [3:0] slot_valid;
+  logic [3:0] slot_sop;
+  logic [3:0] slot_eop;
+  logic [3:0] slot_class;
+  logic [11:0] slot_port;
+  logic [3:0] slot_bytes;
+  logic slot_credit = 1'b0;
+
+  // NEIGHBOR BUS
+  logic [519:0] nbr_in = '0;
+  logic [519:0] nbr_out;
+
+  // APB
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+
+  ibuf_top dut (
+    .core_clk(core_clk), .core_rst_n(core_rst_n),
+    .rx0_clk(rx_clk[0]), .rx0_rst_n(rx_rst_n[0]), .rx0_data(rx_data[0]), .rx0_valid(rx_valid[0]),
+    .rx0_sop(rx_sop[0]), .rx0_eop(rx_eop[0]), .rx0_empty(rx_empty[0]), .rx0_error(rx_error[0]),
+    .rx1_clk(rx_clk[1]), .rx1_rst_n(rx_rst_n[1]), .rx1_data(rx_data[1]), .rx1_valid(rx_valid[1]),
+    .rx1_sop(rx_sop[1]), .rx1_eop(rx_eop[1]), .rx1_empty(rx_empty[1]), .rx1_error(rx_error[1]),
+    .rx2_clk(rx_clk[2]), .rx2_rst_n(rx_rst_n[2]), .rx2_data(rx_data[2]), .rx2_valid(rx_valid[2]),
+    .rx2_sop(rx_sop[2]), .rx2_eop(rx_eop[2]), .rx2_empty(rx_empty[2]), .rx2_error(rx_error[2]),
+    .rx3_clk(rx_clk[3]), .rx3_rst_n(rx_rst_n[3]), .rx3_data(rx_data[3]), .rx3_valid(rx_valid[3]),
+    .rx3_sop(rx_sop[3]), .rx3_eop(rx_eop[3]), .rx3_empty(rx_empty[3]), .rx3_error(rx_error[3]),
+    .rx4_clk(rx_clk[4]), .rx4_rst_n(rx_rst_n[4]), .rx4_data(rx_data[4]), .rx4_valid(rx_valid[4]),
+    .rx4_sop(rx_sop[4]), .rx4_eop(rx_eop[4]), .rx4_empty(rx_empty[4]), .rx4_error(rx_error[4]),
+    .rx5_clk(rx_clk[5]), .rx5_rst_n(rx_rst_n[5]), .rx5_data(rx_data[5]), .rx5_valid(rx_valid[5]),
+    .rx5_sop(rx_sop[5]), .rx5_eop(rx_eop[5]), .rx5_empty(rx_empty[5]), .rx5_error(rx_error[5]),
+    .rx6_clk(rx_clk[6]), .rx6_rst_n(rx_rst_n[6]), .rx6_data(rx_data[6]), .rx6_valid(rx_valid[6]),
+    .rx6_sop(rx_sop[6]), .rx6_eop(rx_eop[6]), .rx6_empty(rx_empty[6]), .rx6_error(rx_error[6]),
+    .rx7_clk(rx_clk[7]), .rx7_rst_n(rx_rst_n[7]), .rx7_data(rx_data[7]), .rx7_valid(rx_valid[7]),
+    .rx7_sop(rx_sop[7]), .rx7_eop(rx_eop[7]), .rx7_empty(rx_empty[7]), .rx7_error(rx_error[7]),
+    .slot_data(slot_data), .slot_valid(slot_valid), .slot_sop(slot_sop), .slot_eop(slot_eop),
+    .slot_class(slot_class), .slot_port(slot_port), .slot_bytes(slot_bytes), .slot_credit(slot_credit),
+    .nbr_in(nbr_in), .nbr_out(nbr_out),
+    .pclk(pclk), .presetn(presetn), .psel(psel), .penable(penable), .pwrite(pwrite), .paddr(paddr),
+    .pwdata(pwdata), .prdata(prdata), .pready(pready), .pslverr(pslverr),
+    .scan_clk(scan_clk), .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out));
+
+  // BENCH STATE
+  slot_checker scoreboard = new();
+  string test_name = "workload";
+  int unsigned seed = 1;
+  enable_state_t enable_state = ENABLE_OFF;
+  bit monitor_on;
+  bit expect_idle;
+  int idle_cycles;
+  int core_low_cycles;
+  longint unsigned core_cycles;
+
+  // Register shadows that the model does not keep
+  int credit_init_shadow = CREDIT_INIT_RESET;
+  int quantum_shadow [NUM_QUEUES];
+  logic [31:0] slot_count_base;
+  logic [31:0] segment_count_base;
+
+  // Downstream slot buffer, reset with core_rst_n
+  int ds_mode = DS_DRAIN;
+  int ds_percent = 100;
+  int ds_occupancy;
+  int ds_owed;
+  int ds_extra;
+  int ds_peak;
+  int credit_balance;
+  bit credit_tracking;
+
+  // Per-port transmit state
+  frame tx_queue [NUM_PORTS][$];
+  frame tx_current [NUM_PORTS];
+  int tx_word [NUM_PORTS];
+  int tx_gap [NUM_PORTS];
+  int next_seq [NUM_PORTS];
+  bit auto_traffic [NUM_PORTS];
+  int min_length [NUM_PORTS];
+  int max_length [NUM_PORTS];
+  int high_percent [NUM_PORTS];
+  int gap_min [NUM_PORTS];
+  int gap_max [NUM_PORTS];
+  int rx_reset_cycles [NUM_PORTS];
+  bit rx_in_reset [NUM_PORTS];
+  bit sof_after_core_reset [NUM_PORTS];
+  bit core_seen_high [NUM_PORTS];
+  int frames_sent [NUM_PORTS];
+
+  semaphore apb_lock = new(1);
+
+  // CLOCK GENERATION
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_rx_clock
+    initial begin
+      rx_clk[p] = 1'b0;
+      #(0.17 + 0.29 * p);
+      forever begin
+        rx_clk[p] = 1'b1;
+        #(RX_HIGH_NS);
+        rx_clk[p] = 1'b0;
+        #(RX_LOW_NS);
+      end
+    end
+  end
+
+  initial begin
+    #0.7;
+    forever #(PCLK_HALF_NS) pclk = ~pclk;
+  end
+
+  // FRAMES
+  function automatic frame new_frame(int p, int length, bit vlan_tagged, int pcp, bit error_flag);
+    frame f;
+    next_seq[p]++;
+    f = new(p, next_seq[p], length, vlan_tagged, pcp, error_flag);
+    return f;
+  endfunction
+
+  // Frame of either class under the reset PCP map (PCP 4 to 7 high)
+  function automatic frame class_frame(int p, int length, bit high);
+    return new_frame(p, length, 1'b1, high ? 4 + $urandom_range(3) : $urandom_range(3), 1'b0);
+  endfunction
+
+  function automatic frame auto_frame(int p);
+    int length = min_length[p] + $urandom_range(max_length[p] - min_length[p]);
+    return class_frame(p, length, $urandom_range(99) < high_percent[p]);
+  endfunction
+
+  task automatic send(int p, frame f);
+    tx_queue[p].push_back(f);
+  endtask
+
+  // MAC DRIVER
+  // The driver owns rx_rst_n so that a receive reset can end exactly one cycle before a start of frame.
+  task automatic rx_step(int p);
+    bit fresh = 1'b0;
+    bit last;
+    int word;
+    frame f;
+    logic [127:0] data;
+
+    if (!core_rst_n) core_seen_high[p] = 1'b0;
+    else if (!core_seen_high[p]) begin
+      core_seen_high[p] = 1'b1;
+      if (sof_after_core_reset[p]) begin
+        sof_after_core_reset[p] = 1'b0;
+        tx_current[p] = null;
+        tx_gap[p] = 0;
+        fresh = 1'b1;
+      end
+    end
+
+    if (rx_reset_cycles[p] > 0) begin
+      if (!rx_in_reset[p]) begin
+        rx_in_reset[p] = 1'b1;
+        scoreboard.ports[p].receive_reset(tx_current[p], $time, RX_RESET_WINDOW_NS);
+      end
+      rx_reset_cycles[p]--;
+      rx_rst_n[p] <= 1'b0;
+      if (rx_reset_cycles[p] == 0) begin
+        rx_rst_n[p] <= 1'b1;
+        rx_in_reset[p] = 1'b0;
+        tx_current[p] = null;
+        tx_gap[p] = 0;
+        fresh = 1'b1;
+      end
+    end
+
+    if (tx_current[p] == null) begin
+      if (tx_gap[p] > 0 && !fresh) begin
+        tx_gap[p]--;
+        rx_valid[p] <= 1'b0;
+        return;
+      end
+      if (tx_queue[p].size() == 0 && auto_traffic[p]) tx_queue[p].push_back(auto_frame(p));
+      if (tx_queue[p].size() == 0) begin
+        rx_valid[p] <= 1'b0;
+        return;
+      end
+      f = tx_queue[p].pop_front();
+      tx_current[p] = f;
+      tx_word[p] = 0;
+      if (rx_in_reset[p] || !core_rst_n)
+        scoreboard.ports[p].start_frame(f, ENABLE_OFF, $time);
+      else if (fresh)
+        scoreboard.ports[p].start_frame(f, enable_state == ENABLE_OFF ? ENABLE_OFF : ENABLE_UNSURE, $time);
+      else
+        scoreboard.ports[p].start_frame(f, enable_state, $time);
+    end
+
+    f = tx_current[p];
+    word = tx_word[p];
+    last = word == f.words() - 1;
+    for (int b = 0; b < 16; b++)
+      data[8*b +: 8] = 16 * word + b < f.length ? f.data[16 * word + b] : 8'($urandom());
+    rx_data[p] <= data;
+    rx_valid[p] <= 1'b1;
+    rx_sop[p] <= word == 0;
+    rx_eop[p] <= last;
+    rx_empty[p] <= last ? 4'(16 * f.words() - f.length) : 4'd0;
+    rx_error[p] <= last && f.error_flag;
+    tx_word[p]++;
+    if (last) begin
+      f.end_time = $time;
+      tx_current[p] = null;
+      tx_gap[p] = gap_min[p] + $urandom_range(gap_max[p] - gap_min[p]);
+      frames_sent[p]++;
+    end
+  endtask
+
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_mac
+    initial begin
+      rx_rst_n[p] = 1'b0;
+      rx_valid[p] = 1'b0;
+      rx_sop[p] = 1'b0;
+      rx_eop[p] = 1'b0;
+      rx_error[p] = 1'b0;
+      rx_empty[p] = '0;
+      rx_data[p] = '0;
+      forever begin
+        @(posedge rx_clk[p]);
+        rx_step(p);
+      end
+    end
+  end
+
+  function automatic bit port_idle(int p);
+    return tx_current[p] == null && tx_queue[p].size() == 0 && !auto_traffic[p];
+  endfunction
+
+  task automatic wait_ports_idle();
+    for (int p = 0; p < NUM_PORTS; p++) auto_traffic[p] = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      while (!port_idle(p)) @(posedge core_clk);
+  endtask
+
+  // Receive reset in mid-frame, then a start of frame in the first cycle after it
+  task automatic receive_reset(int p, int cycles, frame next);
+    forever begin
+      @(posedge rx_clk[p]);
+      if (tx_current[p] != null && tx_word[p] >= 2 && tx_word[p] + 2 < tx_current[p].words()) break;
+    end
+    tx_queue[p].push_front(next);
+    rx_reset_cycles[p] = cycles;
+    while (rx_reset_cycles[p] != 0) @(posedge rx_clk[p]);
+  endtask
+
+  // APB
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit error, input bit at_edge = 1'b0);
+    int waited = 0;
+    apb_lock.get();
+    if (!at_edge) @(posedge pclk);
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= wdata;
+    @(posedge pclk);
+    penable <= 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (pready) break;
+      if (++waited > 1000) begin
+        fail($sformatf("APB access to %03h never completed", address));
+        break;
+      end
+    end
+    rdata = prdata;
+    error = pslverr;
+    psel <= 1'b0;
+    penable <= 1'b0;
+    apb_lock.put();
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(1'b0, address, '0, data, error);
+    if (error) fail($sformatf("read of %03h completed with pslverr", address));
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    apb_access(1'b1, address, data, unused, error);
+    if (error) fail($sformatf("write of %03h completed with pslverr", address));
+  endtask
+
+  task automatic expect_reg(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s (%03h) reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  function automatic logic [11:0] port_reg(int p, logic [5:0] index);
+    return REG_PORT_BASE + 12'(p * 'h100) + 12'(4 * index);
+  endfunction
+
+  function automatic logic [11:0] quantum_reg(int q);
+    return REG_QUANTUM + 12'(4 * q);
+  endfunction
+
+  function automatic logic [11:0] split_reg(int p);
+    return REG_RING_SPLIT + 12'(4 * p);
+  endfunction
+
+  // Register writes that the model follows
+  task automatic set_threshold(int p, int class_id, int words);
+    reg_write(port_reg(p, class_id == CLASS_HIGH ? PREG_THRESH_HIGH : PREG_THRESH_LOW), words);
+    scoreboard.ports[p].thresh[class_id] = words & 'h3FF;
+  endtask
+
+  task automatic set_quantum(int q, int bytes);
+    reg_write(quantum_reg(q), bytes);
+    quantum_shadow[q] = bytes & 'h7FF;
+    scoreboard.ports[q / 2].frozen[q % 2] = quantum_shadow[q] == 0;
+  endtask
+
+  task automatic set_ring_split(int p, int words);
+    reg_write(split_reg(p), words);
+    scoreboard.ports[p].ring_split_words = words;
+  endtask
+
+  task automatic set_credit_init(int credits);
+    reg_write(REG_CREDIT_INIT, credits);
+    credit_init_shadow = credits;
+  endtask
+
+  task automatic enable_block();
+    enable_state = ENABLE_UNSURE;
+    reg_write(REG_CTRL, 32'h1);
+    credit_balance = credit_init_shadow;
+    credit_tracking = 1'b1;
+    enable_state = ENABLE_ON;
+    expect_idle = 1'b0;
+  endtask
+
+  // DOWNSTREAM, SLOT MONITOR AND NEIGHBOR BUS
+  logic [519:0] nbr_history [2];
+  int nbr_cycles;
+
+  function automatic logic [519:0] random_wide();
+    logic [519:0] value;
+    for (int i = 0; i < 17; i++) value[32*i +: 32] = $urandom();
+    return value;
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit issued;
+    bit pop;
+
+    core_cycles++;
+    issued = |slot_valid;
+
+    if (!core_rst_n) core_low_cycles++;
+    else core_low_cycles = 0;
+
+    if (monitor_on) begin
+      scoreboard.check_slot(slot_data, slot_valid, slot_sop, slot_eop, slot_class, slot_port, slot_bytes);
+      scoreboard.update_waits();
+      if (issued && (expect_idle || core_low_cycles > RESET_SETTLE_CYCLES))
+        fail($sformatf("slot_valid %04b while the block is in reset or disabled", slot_valid));
+    end
+    idle_cycles = issued ? 0 : idle_cycles + 1;
+
+    if (!core_rst_n) begin
+      ds_occupancy = 0;
+      ds_owed = 0;
+      ds_extra = 0;
+      slot_credit <= 1'b0;
+    end else begin
+      pop = ds_occupancy > 0 && (ds_mode == DS_DRAIN || (ds_mode == DS_RANDOM && $urandom_range(99) < ds_percent));
+      if (issued && ds_occupancy >= DOWNSTREAM_DEPTH)
+        fail($sformatf("downstream overflow: slot issued with %0d slots already buffered", ds_occupancy));
+      if (pop) begin
+        ds_occupancy--;
+        ds_owed++;
+      end
+      if (issued) ds_occupancy++;
+      if (ds_occupancy > ds_peak) ds_peak = ds_occupancy;
+      if (credit_tracking && issued) credit_balance--;
+      if (ds_owed > 0 || ds_extra > 0) begin
+        if (ds_owed > 0) ds_owed--;
+        else ds_extra--;
+        slot_credit <= 1'b1;
+        if (credit_tracking) credit_balance++;
+      end else begin
+        slot_credit <= 1'b0;
+      end
+    end
+
+    // nbr_out is nbr_in two cycles later and has no reset
+    if (nbr_cycles >= 3 && nbr_out !== nbr_history[1]) fail("nbr_out is not nbr_in of two cycles before");
+    nbr_history[1] = nbr_history[0];
+    nbr_history[0] = nbr_in;
+    nbr_in <= random_wide();
+    nbr_cycles++;
+  end
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_quiet(int quiet_cycles, int limit);
+    int waited = 0;
+    while (idle_cycles < quiet_cycles) begin
+      @(posedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("slot bus still busy after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset(int cycles);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    enable_state = ENABLE_OFF;
+    credit_tracking = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    wait_cycles(RESET_SETTLE_CYCLES);
+    wait_apb_sees_core();
+    settle_core_reset();
+  endtask
+
+  // The APB side learns of the end of a core reset through its own synchronizer.
+  task automatic wait_apb_sees_core();
+    repeat (APB_SEES_CORE_PCLKS) @(posedge pclk);
+  endtask
+
+  // Frames of the old epoch are gone once the reset has acted, and registers are back at reset.
+  function automatic void settle_core_reset();
+    foreach (scoreboard.ports[p]) scoreboard.ports[p].core_reset();
+    scoreboard.clear_open_frame();
+    scoreboard.clear_counts();
+    credit_init_shadow = CREDIT_INIT_RESET;
+    foreach (quantum_shadow[q]) quantum_shadow[q] = QUANTUM_RESET;
+    slot_count_base = 0;
+    segment_count_base = 0;
+    expect_idle = 1'b1;
+  endfunction
+
+  task automatic initial_reset();
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(20);
+    for (int p = 0; p < NUM_PORTS; p++) rx_rst_n[p] <= 1'b1;
+    @(posedge pclk);
+    presetn <= 1'b1;
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    wait_cycles(RESET_SETTLE_CYCLES);
+    wait_apb_sees_core();
+    settle_core_reset();
+    monitor_on = 1'b1;
+  endtask
+
+  // END OF RUN
+  task automatic read_counters(int p, output longint unsigned values [NUM_COUNTERS]);
+    logic [31:0] data;
+    for (int k = 0; k < NUM_COUNTERS; k++) begin
+      reg_read(port_reg(p, COUNTER_INDEX[k]), data);
+      values[k] = data;
+    end
+  endtask
+
+  task automatic final_checks();
+    longint unsigned values [NUM_COUNTERS];
+    logic [31:0] data;
+
+    wait_ports_idle();
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (quantum_shadow[q] == 0) set_quantum(q, QUANTUM_RESET);
+    ds_mode = DS_DRAIN;
+    wait_quiet(400, 40000);
+    wait_cycles(20);
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_reg(port_reg(p, PREG_QUEUE_FILL), 0, $sformatf("port %0d QUEUE_FILL after the drain", p));
+      expect_reg(port_reg(p, PREG_RING_FILL), 0, $sformatf("port %0d RING_FILL after the drain", p));
+      read_counters(p, values);
+      scoreboard.ports[p].check_counters(values);
+    end
+
+    expect_reg(REG_SLOT_COUNT, slot_count_base + 32'(scoreboard.slots), "SLOT_COUNT against the slots seen");
+    expect_reg(REG_SEGMENT_COUNT, segment_count_base + 32'(scoreboard.segments), "SEGMENT_COUNT against the segments seen");
+    if (credit_tracking) expect_reg(REG_CREDIT, 32'(credit_balance), "CREDIT against the credits issued and returned");
+    reg_read(REG_STATUS, data);
+    if (data[7:0] != 0) fail($sformatf("STATUS shows wrq_high %08b with every port idle", data[7:0]));
+    if (data[8] != (enable_state == ENABLE_ON)) fail($sformatf("STATUS ENABLE is %0b", data[8]));
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", core_cycles);
+    for (int p = 0; p < NUM_PORTS; p++)
+      $display("port %0d sent %0d frames, delivered %0d", p, frames_sent[p], scoreboard.ports[p].delivered_count);
+    $display("downstream peak %0d slots, %0d errors", ds_peak, ibuf_model_pkg::error_count);
+    if (ibuf_model_pkg::error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #400us;
+    fail("watchdog: the run did not finish in 400 us of simulated time");
+    finish_run();
+  end
+
+  always @(posedge core_clk)
+    if (ibuf_model_pkg::error_count > 30) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+
+  // TEST: WORKLOAD
+  // Every port sends 64- to 128-byte frames at line rate and the downstream returns every credit.
+  task automatic test_workload();
+    longint unsigned first_segments;
+    longint unsigned first_cycle;
+    real fill;
+
+    enable_block();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      min_length[p] = 64;
+      max_length[p] = 128;
+      high_percent[p] = 50;
+      auto_traffic[p] = 1'b1;
+    end
+    wait_cycles(1000);
+    first_segments = scoreboard.segments;
+    first_cycle = scoreboard.cycle;
+    wait_cycles(3000);
+    fill = 100.0 * real'(scoreboard.segments - first_segments) / (4.0 * real'(scoreboard.cycle - first_cycle));
+    $display("FIGURE segment_fill_pct %0.2f", fill);
+    wait_ports_idle();
+  endtask
+
+  // TEST: SINGLE PORT
+  task automatic test_single();
+    int lengths [3] = '{64, 65, 96};
+
+    enable_block();
+
+    // First frame after reset, alone on the bus
+    send(0, class_frame(0, 64, 1'b1));
+    wait_ports_idle();
+    wait_quiet(50, 2000);
+
+    // One port alone with 64-, 65- and 96-byte frames, spaced and back to back
+    for (int i = 0; i < 12; i++) begin
+      send(3, class_frame(3, lengths[i % 3], 1'b1));
+      wait_ports_idle();
+      wait_quiet(20 + 7 * i, 2000);
+    end
+    for (int i = 0; i < 30; i++) send(3, class_frame(3, lengths[i % 3], i % 5 == 0));
+    wait_ports_idle();
+    wait_quiet(50, 5000);
+    if (scoreboard.ports[3].pending_count() != 0) fail("port 3 frames sent alone did not all leave");
+
+    // One port at line rate with random credit, so writes are in flight when the port is picked,
+    // and long enough to wrap both rings more than twice
+    ds_mode = DS_RANDOM;
+    ds_percent = 70;
+    min_length[2] = 64;
+    max_length[2] = 200;
+    high_percent[2] = 50;
+    auto_traffic[2] = 1'b1;
+    wait_cycles(4000);
+    wait_ports_idle();
+    ds_mode = DS_DRAIN;
+    wait_quiet(50, 5000);
+    if (scoreboard.ports[2].delivered_bytes[0] < 2 * 16 * 256 || scoreboard.ports[2].delivered_bytes[1] < 2 * 16 * 256)
+      fail($sformatf("port 2 moved only %0d and %0d bytes, too few to wrap its rings",
+                     scoreboard.ports[2].delivered_bytes[0], scoreboard.ports[2].delivered_bytes[1]));
+  endtask
+
+  // TEST: SPILL INTO A COLUMN PARTNER
+  // With no credit the two frames wait in their queues, so the high one is picked first from lane 0
+  // and the low one is the only candidate for the slot where the first ends.
+  task automatic spill_case(int first_port, int first_length, int second_port, int second_length);
+    logic [31:0] data;
+    int waited = 0;
+
+    core_reset(3);
+    set_credit_init(0);
+    enable_block();
+    ds_mode = DS_DRAIN;
+    send(first_port, class_frame(first_port, first_length, 1'b1));
+    send(second_port, class_frame(second_port, second_length, 1'b0));
+    wait_ports_idle();
+    forever begin
+      reg_read(port_reg(first_port, PREG_QUEUE_FILL), data);
+      if (data[21:16] == 1) begin
+        reg_read(port_reg(second_port, PREG_QUEUE_FILL), data);
+        if (data[5:0] == 1) break;
+      end
+      if (++waited > 50) begin
+        fail("spill frames never reached their queues");
+        break;
+      end
+    end
+
+    scoreboard.seen_pattern = 1'b0;
+    scoreboard.pattern_spill = first_port;
+    scoreboard.pattern_port = second_port;
+    scoreboard.pattern_lane = (first_length + 7) / 8 % 4;
+    ds_extra = DOWNSTREAM_DEPTH;
+    wait_quiet(50, 2000);
+    if (!scoreboard.seen_pattern)
+      fail($sformatf("%0d-byte spill from port %0d was not followed by port %0d in lane %0d",
+                     first_length, first_port, second_port, scoreboard.pattern_lane));
+    scoreboard.pattern_spill = -1;
+  endtask
+
+  task automatic test_spill();
+    spill_case(1, 88, 5, 65);
+    spill_case(5, 88, 1, 65);
+    spill_case(2, 72, 6, 64);
+    spill_case(6, 80, 2, 96);
+    spill_case(3, 104, 7, 72);
+    spill_case(0, 88, 1, 65);
+    spill_case(4, 65, 0, 88);
+  endtask
+
+  // TEST: TAIL DROP, ERRORED FRAMES AND RING SPLIT
+  task automatic expect_held(int p);
+    int fill [2];
+    int entries [2];
+    for (int c = 0; c < 2; c++) void'(scoreboard.ports[p].held(c, fill[c], entries[c]));
+    expect_reg(port_reg(p, PREG_RING_FILL), (fill[1] << 16) | fill[0], $sformatf("port %0d RING_FILL with its queues held", p));
+    expect_reg(port_reg(p, PREG_QUEUE_FILL), (entries[1] << 16) | entries[0], $sformatf("port %0d QUEUE_FILL with its queues held", p));
+  endtask
+
+  task automatic test_tail();
+    int lengths [6] = '{64, 65, 127, 128, 1000, 2000};
+
+    // Held queues, so every admission is exact
+    set_quantum(1, 0);
+    set_quantum(4, 0);
+    set_quantum(6, 0);
+    set_quantum(7, 0);
+    set_threshold(0, CLASS_HIGH, 129);
+    set_threshold(2, CLASS_LOW, 1000);
+    set_ring_split(3, 128);
+    set_threshold(3, CLASS_LOW, 300);
+    enable_block();
+
+    // Port 0 high ring one word under its threshold, then errored and long frames
+    gap_min[0] = 30;
+    gap_max[0] = 30;
+    send(0, class_frame(0, 1000, 1'b1));
+    send(0, class_frame(0, 1024, 1'b1));
+    send(0, new_frame(0, 40, 1'b1, 7, 1'b0));
+    send(0, new_frame(0, 100, 1'b1, 7, 1'b1));
+    send(0, new_frame(0, 2001, 1'b1, 7, 1'b0));
+    send(0, new_frame(0, 2064, 1'b1, 7, 1'b0));
+    send(0, new_frame(0, 9000, 1'b1, 7, 1'b0));
+    send(0, class_frame(0, 64, 1'b1));
+    send(0, class_frame(0, 64, 1'b1));
+    send(0, new_frame(0, 40, 1'b1, 7, 1'b0));
+
+    // Port 2 low queue filled to its depth, back to back so that a frame is admitted while the
+    // one before it is still being written
+    for (int i = 0; i < DESC_DEPTH + 2; i++) send(2, class_frame(2, 64, 1'b0));
+
+    // Port 3 with a 128-word high ring and a 384-word low ring
+    gap_min[3] = 10;
+    gap_max[3] = 10;
+    for (int i = 0; i < 3; i++) send(3, class_frame(3, 64, 1'b1));
+    for (int i = 0; i < 6; i++) send(3, class_frame(3, 1000, 1'b0));
+
+    wait_ports_idle();
+    wait_cycles(300);
+    expect_held(0);
+    expect_held(2);
+    expect_held(3);
+
+    set_quantum(1, QUANTUM_RESET);
+    set_quantum(4, QUANTUM_RESET);
+    set_quantum(6, QUANTUM_RESET);
+    set_quantum(7, QUANTUM_RESET);
+    wait_quiet(100, 20000);
+
+    // Classification by PCP map and default class
+    reg_write(port_reg(5, PREG_PCP_MAP), 32'h0F);
+    scoreboard.ports[5].pcp_map = 8'h0F;
+    reg_write(port_reg(5, PREG_DEFAULT_CLASS), 32'h1);
+    scoreboard.ports[5].default_class = 1'b1;
+    for (int i = 0; i < 24; i++) send(5, new_frame(5, 64 + 9 * i, i % 3 != 0, i % 8, 1'b0));
+
+    // Errored, short and long frames mixed with good ones while the rings move
+    gap_min[4] = 0;
+    gap_max[4] = 4;
+    for (int i = 0; i < 40; i++) begin
+      case (i % 8)
+        1: send(4, new_frame(4, 20 + i, 1'b1, 5, 1'b0));
+        3: send(4, new_frame(4, 300 + i, 1'b1, 1, 1'b1));
+        5: send(4, new_frame(4, 2001 + 13 * i, 1'b1, 6, 1'b0));
+        default: send(4, class_frame(4, lengths[i % 6], i % 2 == 0));
+      endcase
+    end
+    wait_ports_idle();
+
+    // Tail drop under load: every port at line rate with low thresholds
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      set_threshold(p, CLASS_LOW, 40);
+      set_threshold(p, CLASS_HIGH, 24);
+      gap_min[p] = 0;
+      gap_max[p] = 0;
+      min_length[p] = 64;
+      max_length[p] = 256;
+      high_percent[p] = 50;
+      auto_traffic[p] = 1'b1;
+    end
+    wait_cycles(2500);
+    wait_ports_idle();
+  endtask
+
+  // TEST: CREDIT STALLS
+  task automatic test_stall();
+
+    // Credit count programmed before ENABLE: the downstream must never hold more than it
+    set_credit_init(8);
+    ds_mode = DS_STALL;
+    enable_block();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      min_length[p] = 64;
+      max_length[p] = 128;
+      high_percent[p] = 50;
+      auto_traffic[p] = 1'b1;
+    end
+    wait_cycles(600);
+    if (ds_occupancy != 8) fail($sformatf("downstream holds %0d slots with CREDIT_INIT 8", ds_occupancy));
+    expect_reg(REG_CREDIT, 0, "CREDIT with the downstream stalled");
+    ds_mode = DS_DRAIN;
+    wait_cycles(600);
+
+    // Full downstream of 16, then a core reset while stalled
+    core_reset(5);
+    ds_mode = DS_STALL;
+    enable_block();
+    wait_cycles(600);
+    if (ds_occupancy != DOWNSTREAM_DEPTH) fail($sformatf("downstream holds %0d slots, expected it full", ds_occupancy));
+    expect_reg(REG_CREDIT, 0, "CREDIT with the downstream full");
+    wait_ports_idle();
+    core_reset(20);
+    expect_reg(REG_CREDIT, 0, "CREDIT after a core reset");
+    ds_mode = DS_DRAIN;
+    enable_block();
+    expect_reg(REG_CREDIT, DOWNSTREAM_DEPTH, "CREDIT after ENABLE");
+    for (int p = 0; p < NUM_PORTS; p++) auto_traffic[p] = 1'b1;
+    wait_cycles(1500);
+    wait_ports_idle();
+    wait_quiet(50, 5000);
+
+    // Port 0 fills its high ring with 2,000-byte frames while the downstream is stalled for 1 us,
+    // then keeps receiving at line rate while its stored frames are read back to back
+    ds_mode = DS_STALL;
+    min_length[0] = 2000;
+    max_length[0] = 2000;
+    high_percent[0] = 100;
+    auto_traffic[0] = 1'b1;
+    wait_cycles(1000);
+    ds_mode = DS_DRAIN;
+    wait_cycles(2500);
+    wait_ports_idle();
+    wait_quiet(50, 5000);
+
+    // Port 0 read nearly every cycle while it receives frames of an even word count, with port 4
+    // filling the gaps, so one bank acknowledges a frame's last word before the other bank's words
+    ds_mode = DS_STALL;
+    min_length[0] = 96;
+    max_length[0] = 128;
+    high_percent[0] = 100;
+    auto_traffic[0] = 1'b1;
+    wait_cycles(500);
+    ds_mode = DS_DRAIN;
+    min_length[4] = 64;
+    max_length[4] = 64;
+    high_percent[4] = 0;
+    gap_min[4] = 4;
+    gap_max[4] = 12;
+    auto_traffic[4] = 1'b1;
+    wait_cycles(2500);
+    wait_ports_idle();
+  endtask
+
+  // TEST: RESETS
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+    logic [31:0] counted;
+
+    enable_block();
+    set_threshold(2, CLASS_HIGH, 99);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      min_length[p] = 64;
+      max_length[p] = 160;
+      high_percent[p] = 50;
+      gap_min[p] = 0;
+      gap_max[p] = 3;
+      auto_traffic[p] = 1'b1;
+    end
+    wait_cycles(500);
+
+    // Receive reset alone on every port in mid-frame, port 2 with frames held in its queues
+    set_quantum(4, 0);
+    set_quantum(5, 0);
+    wait_cycles(300);
+    for (int p = 0; p < NUM_PORTS; p++) receive_reset(p, 3 + p, class_frame(p, 64 + 8 * p, p % 2 == 1));
+    wait_cycles(200);
+    set_quantum(4, QUANTUM_RESET);
+    set_quantum(5, QUANTUM_RESET);
+    wait_cycles(300);
+
+    // APB reset alone in mid-traffic, then an access in the first cycle after it
+    @(posedge pclk);
+    presetn <= 1'b0;
+    repeat (2) @(posedge pclk);
+    repeat (3) begin
+      @(posedge pclk);
+      if (pready !== 1'b0) fail("pready is high while presetn is low");
+    end
+    presetn <= 1'b1;
+    apb_access(1'b0, port_reg(2, PREG_THRESH_HIGH), '0, data, error, 1'b1);
+    if (error || data != 99) fail($sformatf("first read after an APB reset gave %0d, pslverr %0b", data, error));
+    expect_reg(REG_STATUS, 32'h100, "STATUS after an APB reset alone");
+
+    // APB reset in the middle of an access, then the next access must still complete
+    apb_lock.get();
+    @(posedge pclk);
+    psel <= 1'b1;
+    pwrite <= 1'b0;
+    paddr <= port_reg(1, PREG_THRESH_LOW);
+    @(posedge pclk);
+    penable <= 1'b1;
+    @(posedge pclk);
+    presetn <= 1'b0;
+    psel <= 1'b0;
+    penable <= 1'b0;
+    repeat (3) @(posedge pclk);
+    presetn <= 1'b1;
+    apb_lock.put();
+    expect_reg(port_reg(2, PREG_THRESH_HIGH), 99, "THRESH_HIGH after an APB reset in mid-access");
+
+    // Core reset of one cycle in mid-traffic with an APB write under way, a start of frame on every
+    // port and an APB access in the first cycle after the reset ends
+    for (int p = 0; p < NUM_PORTS; p++) sof_after_core_reset[p] = 1'b1;
+    fork
+      apb_access(1'b1, port_reg(1, PREG_THRESH_LOW), 77, data, error);
+      begin
+        @(posedge pclk);
+        #5;
+        @(posedge core_clk);
+        core_rst_n <= 1'b0;
+        enable_state = ENABLE_OFF;
+        credit_tracking = 1'b0;
+        @(posedge core_clk);
+        core_rst_n <= 1'b1;
+        wait_cycles(RESET_SETTLE_CYCLES);
+        settle_core_reset();
+      end
+    join
+    // Either side of the reset may carry out the write, but it must complete
+    reg_read(port_reg(1, PREG_THRESH_LOW), data);
+    if (data != 77 && data != THRESH_RESET) fail($sformatf("THRESH_LOW written across a core reset reads %0d", data));
+    if (data == 77) scoreboard.ports[1].thresh[CLASS_LOW] = 77;
+    expect_reg(port_reg(2, PREG_THRESH_HIGH), THRESH_RESET, "THRESH_HIGH after a core reset");
+    expect_reg(REG_CTRL, 0, "CTRL after a core reset");
+    expect_reg(port_reg(3, PREG_RX_FRAMES), 0, "RX_FRAMES after a core reset, with ENABLE clear");
+    enable_block();
+    set_threshold(3, CLASS_HIGH, 99);
+    wait_cycles(600);
+
+    // Core reset of 100 cycles in mid-traffic: an access during it fails, one right after it works
+    for (int p = 0; p < NUM_PORTS; p++) sof_after_core_reset[p] = 1'b1;
+    fork
+      core_reset(100);
+      begin
+        #50;
+        apb_access(1'b1, port_reg(3, PREG_THRESH_HIGH), 55, data, error);
+        if (!error) fail("APB write during a core reset completed without pslverr");
+      end
+      begin
+        wait (core_rst_n == 1'b0);
+        wait (core_rst_n == 1'b1);
+        apb_lock.get();
+        @(posedge pclk);
+        apb_lock.put();
+        apb_access(1'b0, REG_CREDIT_INIT, '0, data, error, 1'b1);
+        if (!error && data != CREDIT_INIT_RESET) fail($sformatf("CREDIT_INIT reads %0d right after a core reset", data));
+      end
+    join
+    expect_reg(port_reg(3, PREG_THRESH_HIGH), THRESH_RESET, "THRESH_HIGH written during a core reset");
+    reg_read(port_reg(0, PREG_RX_FRAMES), counted);
+    if (counted != 0) fail($sformatf("port 0 counted %0d frames with ENABLE clear", counted));
+    wait_cycles(200);
+    expect_reg(port_reg(0, PREG_RX_FRAMES), 0, "RX_FRAMES with ENABLE clear after a core reset");
+    enable_block();
+    wait_cycles(1000);
+    wait_ports_idle();
+  endtask
+
+  // TEST: REGISTERS
+  task automatic test_registers();
+    logic [31:0] data;
+
+    // Reset values
+    expect_reg(REG_CTRL, 0, "CTRL");
+    expect_reg(REG_STATUS, 0, "STATUS");
+    expect_reg(REG_CREDIT_INIT, CREDIT_INIT_RESET, "CREDIT_INIT");
+    expect_reg(REG_CREDIT, 0, "CREDIT");
+    expect_reg(REG_SLOT_COUNT, 0, "SLOT_COUNT");
+    expect_reg(REG_SEGMENT_COUNT, 0, "SEGMENT_COUNT");
+    for (int q = 0; q < NUM_QUEUES; q++) expect_reg(quantum_reg(q), QUANTUM_RESET, $sformatf("QUANTUM[%0d]", q));
+    for (int p = 0; p < NUM_PORTS; p++) expect_reg(split_reg(p), 2 * RING_SPLIT_RESET, $sformatf("RING_SPLIT[%0d]", p));
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_reg(port_reg(p, PREG_PCP_MAP), PCP_MAP_RESET, $sformatf("port %0d PCP_MAP", p));
+      expect_reg(port_reg(p, PREG_DEFAULT_CLASS), 0, $sformatf("port %0d DEFAULT_CLASS", p));
+      expect_reg(port_reg(p, PREG_THRESH_LOW), THRESH_RESET, $sformatf("port %0d THRESH_LOW", p));
+      expect_reg(port_reg(p, PREG_THRESH_HIGH), THRESH_RESET, $sformatf("port %0d THRESH_HIGH", p));
+      expect_reg(port_reg(p, PREG_RING_FILL), 0, $sformatf("port %0d RING_FILL", p));
+      expect_reg(port_reg(p, PREG_QUEUE_FILL), 0, $sformatf("port %0d QUEUE_FILL", p));
+      for (int k = 0; k < NUM_COUNTERS; k++)
+        expect_reg(port_reg(p, COUNTER_INDEX[k]), 0, $sformatf("port %0d %s", p, COUNTER_NAME[k]));
+    end
+
+    // Unused bits, read-only registers and holes
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    expect_reg(REG_CTRL, 0, "CTRL after writing 0 to ENABLE");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_reg(REG_STATUS, 0, "STATUS after a write");
+    reg_write(REG_CREDIT, 32'hFFFF_FFFF);
+    expect_reg(REG_CREDIT, 0, "CREDIT after a write");
+    reg_write(REG_CREDIT_INIT, 32'hFFFF_FFFF);
+    expect_reg(REG_CREDIT_INIT, 32'h7F, "CREDIT_INIT after writing all ones");
+    reg_write(REG_SLOT_COUNT, 32'hDEAD_BEEF);
+    expect_reg(REG_SLOT_COUNT, 32'hDEAD_BEEF, "SLOT_COUNT after a write");
+    reg_write(REG_SEGMENT_COUNT, 32'h1234_5678);
+    expect_reg(REG_SEGMENT_COUNT, 32'h1234_5678, "SEGMENT_COUNT after a write");
+    for (int q = 0; q < NUM_QUEUES; q++) reg_write(quantum_reg(q), 32'hFFFF_F800 | (100 * q + 7));
+    for (int q = 0; q < NUM_QUEUES; q++) expect_reg(quantum_reg(q), 100 * q + 7, $sformatf("QUANTUM[%0d] after a write", q));
+    reg_write(quantum_reg(3), 32'hFFFF_FFFF);
+    expect_reg(quantum_reg(3), 32'h7FF, "QUANTUM[3] after writing all ones");
+    expect_reg(12'h018, 0, "hole at 018");
+    reg_write(12'h018, 32'hFFFF_FFFF);
+    expect_reg(12'h018, 0, "hole at 018 after a write");
+    expect_reg(12'h0C0, 0, "hole at 0C0");
+    expect_reg(12'h7FC, 0, "hole at 7FC");
+    expect_reg(port_reg(6, 6'h06), 0, "hole in the port 6 registers");
+    expect_reg(port_reg(7, 6'h3F), 0, "last port address");
+    expect_reg(REG_CREDIT_INIT | 12'h3, 32'h7F, "CREDIT_INIT with address bits 1:0 set");
+
+    // RING_SPLIT accepts even values from 128 to 384 only
+    reg_write(split_reg(0), 200);
+    expect_reg(split_reg(0), 200, "RING_SPLIT[0] after writing 200");
+    reg_write(split_reg(0), 201);
+    reg_write(split_reg(0), 126);
+    reg_write(split_reg(0), 386);
+    reg_write(split_reg(0), 0);
+    expect_reg(split_reg(0), 200, "RING_SPLIT[0] after odd and out of range writes");
+    reg_write(split_reg(1), 32'hFFFF_0180);
+    expect_reg(split_reg(1), 384, "RING_SPLIT[1] after writing 384 with high bits set");
+    reg_write(split_reg(2), 128);
+    expect_reg(split_reg(2), 128, "RING_SPLIT[2] after writing 128");
+
+    // Port registers
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_write(port_reg(p, PREG_PCP_MAP), 32'hFFFF_FF00 | (8'h5A ^ 8'(p)));
+      reg_write(port_reg(p, PREG_DEFAULT_CLASS), 32'hFFFF_FFFF);
+      reg_write(port_reg(p, PREG_THRESH_LOW), 32'hFFFF_FC00 | (10 * p + 3));
+      reg_write(port_reg(p, PREG_THRESH_HIGH), 32'hFFFF_FFFF);
+      reg_write(port_reg(p, PREG_RING_FILL), 32'hFFFF_FFFF);
+      reg_write(port_reg(p, PREG_QUEUE_FILL), 32'hFFFF_FFFF);
+      for (int k = 0; k < NUM_COUNTERS; k++) reg_write(port_reg(p, COUNTER_INDEX[k]), {8'(p), 8'(k), 16'hA55A});
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_reg(port_reg(p, PREG_PCP_MAP), 8'h5A ^ 8'(p), $sformatf("port %0d PCP_MAP after a write", p));
+      expect_reg(port_reg(p, PREG_DEFAULT_CLASS), 1, $sformatf("port %0d DEFAULT_CLASS after a write", p));
+      expect_reg(port_reg(p, PREG_THRESH_LOW), 10 * p + 3, $sformatf("port %0d THRESH_LOW after a write", p));
+      expect_reg(port_reg(p, PREG_THRESH_HIGH), 32'h3FF, $sformatf("port %0d THRESH_HIGH after a write", p));
+      expect_reg(port_reg(p, PREG_RING_FILL), 0, $sformatf("port %0d RING_FILL after a write", p));
+      expect_reg(port_reg(p, PREG_QUEUE_FILL), 0, $sformatf("port %0d QUEUE_FILL after a write", p));
+      for (int k = 0; k < NUM_COUNTERS; k++)
+        expect_reg(port_reg(p, COUNTER_INDEX[k]), {8'(p), 8'(k), 16'hA55A}, $sformatf("port %0d %s after a write", p, COUNTER_NAME[k]));
+    end
+
+    // Back to a working setup, counters counting on from written values
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_write(port_reg(p, PREG_PCP_MAP), PCP_MAP_RESET);
+      reg_write(port_reg(p, PREG_DEFAULT_CLASS), 0);
+      set_threshold(p, CLASS_LOW, THRESH_RESET);
+      set_threshold(p, CLASS_HIGH, THRESH_RESET);
+      for (int k = 0; k < NUM_COUNTERS; k++) scoreboard.ports[p].base[k] = {8'(p), 8'(k), 16'hA55A};
+    end
+    for (int q = 0; q < NUM_QUEUES; q++) set_quantum(q, QUANTUM_RESET);
+    set_ring_split(0, 200);
+    set_ring_split(1, 384);
+    set_ring_split(2, 128);
+    set_credit_init(12);
+    slot_count_base = 32'hDEAD_BEEF;
+    segment_count_base = 32'h1234_5678;
+
+    // ENABLE is set-only and locks RING_SPLIT and CREDIT_INIT
+    expect_reg(REG_CREDIT, 0, "CREDIT before ENABLE");
+    enable_block();
+    expect_reg(REG_CTRL, 1, "CTRL after ENABLE");
+    reg_write(REG_CTRL, 0);
+    expect_reg(REG_CTRL, 1, "CTRL after writing 0 with ENABLE set");
+    expect_reg(REG_STATUS, 32'h100, "STATUS with ENABLE set");
+    expect_reg(REG_CREDIT, 12, "CREDIT loaded from CREDIT_INIT");
+    reg_write(REG_CREDIT_INIT, 20);
+    expect_reg(REG_CREDIT_INIT, 12, "CREDIT_INIT written with ENABLE set");
+    reg_write(split_reg(0), 256);
+    expect_reg(split_reg(0), 200, "RING_SPLIT[0] written with ENABLE set");
+
+    // Traffic over the moved ring splits, then a counter written while it counts
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      min_length[p] = 64;
+      max_length[p] = 300;
+      high_percent[p] = 50;
+      gap_min[p] = 0;
+      gap_max[p] = 2;
+      auto_traffic[p] = 1'b1;
+    end
+    wait_cycles(1500);
+    scoreboard.ports[6].live_start[COUNT_RX] = $time;
+    scoreboard.ports[6].live_value[COUNT_RX] = 5000;
+    scoreboard.ports[6].live_written[COUNT_RX] = 1'b1;
+    reg_write(port_reg(6, PREG_RX_FRAMES), 5000);
+    scoreboard.ports[6].live_end[COUNT_RX] = $time;
+    wait_cycles(1500);
+    wait_ports_idle();
+  endtask
+
+  // TEST: SCHEDULING SHARES
+  function automatic int quantum_sum();
+    int sum = 0;
+    foreach (quantum_shadow[q]) sum += quantum_shadow[q];
+    return sum;
+  endfunction
+
+  task automatic check_shares(longint unsigned start_bytes [NUM_QUEUES], string phase);
+    longint unsigned total = 0;
+    longint unsigned taken [NUM_QUEUES];
+    real expected;
+    real tolerance;
+    foreach (taken[q]) begin
+      taken[q] = scoreboard.queue_bytes[q] - start_bytes[q];
+      total += taken[q];
+    end
+    foreach (taken[q]) begin
+      expected = real'(total) * quantum_shadow[q] / quantum_sum();
+      tolerance = quantum_shadow[q] + 256.0;
+      $display("%s: queue %0d took %0d bytes, share %0.0f", phase, q, taken[q], expected);
+      if (real'(taken[q]) > expected + tolerance || real'(taken[q]) < expected - tolerance)
+        fail($sformatf("%s: queue %0d took %0d bytes against %0.0f from its quantum", phase, q, taken[q], expected));
+    end
+  endtask
+
+  task automatic test_sched();
+    longint unsigned start_bytes [NUM_QUEUES];
+    int bound;
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      set_quantum(2 * p + CLASS_HIGH, p < 4 ? 1600 : 1200);
+      set_quantum(2 * p + CLASS_LOW, p < 4 ? 800 : 1200);
+      min_length[p] = 64;
+      max_length[p] = 128;
+      high_percent[p] = 50;
+      auto_traffic[p] = 1'b1;
+    end
+
+    // Queue 13 (port 6 low) idles for 3,000 cycles under full load
+    high_percent[6] = 100;
+    enable_block();
+    wait_cycles(3000);
+    high_percent[6] = 50;
+    wait_cycles(200);
+    start_bytes = scoreboard.queue_bytes;
+    wait_cycles(3000);
+    check_shares(start_bytes, "after an idle queue resumes");
+
+    // Queue 3 (port 1 high) empties, then takes a burst while the low queues are backlogged
+    high_percent[1] = 0;
+    wait_cycles(1000);
+    for (int q = 0; q < NUM_QUEUES; q += 2) scoreboard.watch(q, 1'b1);
+    high_percent[1] = 100;
+    start_bytes = scoreboard.queue_bytes;
+    wait_cycles(1500);
+    check_shares(start_bytes, "during a high burst");
+    bound = (quantum_sum() + NUM_QUEUES * 128) / 16;
+    for (int q = 0; q < NUM_QUEUES; q += 2) begin
+      if (scoreboard.longest_wait[q] > bound)
+        fail($sformatf("low queue %0d waited %0d cycles during the burst, bound %0d", q, scoreboard.longest_wait[q], bound));
+      scoreboard.watch(q, 1'b0);
+    end
+    wait_ports_idle();
+  endtask
+
+  // RUN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    foreach (quantum_shadow[q]) quantum_shadow[q] = QUANTUM_RESET;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      min_length[p] = 64;
+      max_length[p] = 128;
+      high_percent[p] = 50;
+      core_seen_high[p] = 1'b1;
+    end
+    initial_reset();
+
+    case (test_name)
+      "workload": test_workload();
+      "single": test_single();
+      "spill": test_spill();
+      "tail": test_tail();
+      "stall": test_stall();
+      "resets": test_resets();
+      "registers": test_registers();
+      "sched": test_sched();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    final_checks();
+    finish_run();
+  end
+
+endmodule
