@@ -4,6 +4,8 @@ RTL_UNITS := ibuf_sync ibuf_clock_gate ibuf_rx_in ibuf_elastic ibuf_classify ibu
 RTL_FILES := rtl/ibuf_pkg.sv $(filter-out rtl/ibuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LINT_DIR := build/lint
 
+include flow/ibuf_port.mk
+
 .PHONY: ci lint lock
 
 ci: lock lint

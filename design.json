@@ -156,7 +156,8 @@
   "spec": "doc/interface.rst",
   "model": "model/ibuf_model_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "ibuf_port"
   ],
   "platform": "asap7",
   "flow": {
