@@ -90,7 +90,7 @@ Queue ``q = 2 * port + class`` has a signed deficit in bytes, cleared by core re
 
 - A queue is eligible while it has a head, its deficit is above zero, it was not popped in the three cycles before, and its port is not the port of the frame that spills into the slot.
 - Among eligible queues the high class goes first. A round-robin pointer per class picks the port, starting after the port last picked in that class.
-- In a cycle in which a new frame could start and no queue with a head has a deficit above zero, every deficit is raised by its quantum and capped at the quantum. Empty queues take part, and a queue that empties keeps its deficit.
+- In a cycle in which a new frame could start and no queue is eligible, every deficit is raised by its quantum and capped at the quantum. A queue held out only by the three cycles after its pop or by the spill port therefore does not delay a replenish. Empty queues take part, and a queue that empties keeps its deficit.
 - The picked frame's length is subtracted from its queue's deficit, so a deficit stays between -2,000 and the quantum.
 - Only the order within one queue is specified. The order of frames of different queues on the slot bus is free within these rules.
 
@@ -168,6 +168,7 @@ Resets
 ------
 
 - Receive reset of port N alone: clears that port's receive side and both sides of its elastic buffer, and cuts off its open frame. Stored frames, queues and counters stay. The port accepts again from the next start of frame after both sides of its elastic buffer have left reset.
+  A start of frame presented 12 or more receive cycles after ``rxN_rst_n`` rises is accepted.
 - Core reset: clears the packer, queues, rings, counters and all registers. The slot bus shows no valid segment, and every receive side discards words until the reset ends.
 - APB reset alone: clears the APB interface only.
 - The neighbor bus has no reset.

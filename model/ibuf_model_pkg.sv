@@ -30,7 +30,7 @@ package ibuf_model_pkg;
 
   function automatic void fail(string message);
     error_count++;
-    $display("BENCH ERROR at %0t ns: %s", $time, message);
+    $display("BENCH ERROR at %0t: %s", $realtime, message);
   endfunction
 
   function automatic int ring_words_of(int length);

@@ -86,7 +86,9 @@ module ibuf_apb (
 
   // APB STATE
 
-  assign start = psel && !penable && apb_state == APB_IDLE;
+  // An access is also taken up in its access phase, because its setup phase can fall in the
+  // cycles in which the reset synchronizer still holds the interface after presetn rises.
+  assign start = psel && !response && apb_state == APB_IDLE;
 
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin

@@ -62,7 +62,7 @@ module ibuf_bank
   // ASSERTIONS
   // A new word is offered only once the last one has been written, and a written word is never written again.
   a_write_not_lost: assert property (@(posedge clk) disable iff (!rst_n)
-    (write_req != $past(write_req)) |-> (write_ack == $past(write_req)));
+    ($past(rst_n) && (write_req != $past(write_req))) |-> (write_ack == $past(write_req)));
 
   a_write_once: assert property (@(posedge clk) disable iff (!rst_n)
     write_now |=> (write_ack == $past(write_req)) && (write_ack != $past(write_ack)));

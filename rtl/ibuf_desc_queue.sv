@@ -126,13 +126,14 @@ module ibuf_desc_queue
   assign freed = done_q;
   assign freed_pairs = 6'((free_len + LEN_BITS'(31)) >> 5);
 
-  // CHECKS
-  always_ff @(posedge core_clk) begin
-    if (core_reset_n) begin
-      assert (!pop_q || queued_count != '0);
-      assert (!done_q || held_count != queued_count);
-      assert (!push || !full);
-    end
-  end
+  // ASSERTIONS
+  a_pop_not_empty: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    pop_q |-> queued_count != '0);
+
+  a_done_popped: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    done_q |-> held_count != queued_count);
+
+  a_push_not_full: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    push |-> !full);
 
 endmodule

@@ -186,18 +186,14 @@ module ibuf_elastic
     end
   end
 
-  // CHECKS
-  always_ff @(posedge rx_clk) begin
-    if (!rx_clear) begin
-      assert (rx_fill <= 6'(EB_DEPTH));
-    end
-  end
+  // ASSERTIONS
+  a_rx_fill: assert property (@(posedge rx_clk) disable iff (rx_clear)
+    rx_fill <= 6'(EB_DEPTH));
 
-  always_ff @(posedge core_clk) begin
-    if (!core_clear) begin
-      assert (core_fill <= pointer_t'(EB_DEPTH));
-      assert (!read_pop || read_valid);
-    end
-  end
+  a_core_fill: assert property (@(posedge core_clk) disable iff (core_clear)
+    core_fill <= pointer_t'(EB_DEPTH));
+
+  a_pop_valid: assert property (@(posedge core_clk) disable iff (core_clear)
+    read_pop |-> read_valid);
 
 endmodule

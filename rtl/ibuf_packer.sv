@@ -591,6 +591,8 @@ module ibuf_packer
       $signed(deficit[q]) >= $signed(DEFICIT_FLOOR));
     a_deficit_cap: assert property (@(posedge clk) disable iff (!rst_n)
       replenish |=> $signed(deficit[q]) <= $signed({2'b00, $past(quantum[q*QUANTUM_BITS +: QUANTUM_BITS])}));
+    a_deficit_rise: assert property (@(posedge clk) disable iff (!rst_n)
+      ($past(rst_n) && $signed(deficit[q]) > $signed($past(deficit[q]))) |-> $past(replenish));
   end
 
 endmodule

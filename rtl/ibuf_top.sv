@@ -887,6 +887,7 @@ module ibuf_top
 
   // ASSERTIONS
   // A frame popped at S0 shows its start of frame on the slot bus five cycles after the pick, one after the pop pulse.
+  // A core reset inside that window discards the frame, so the check needs four cycles out of reset.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_latency_check
     logic [SLOT_SEGS-1:0] start_lanes;
     always_comb begin
@@ -896,7 +897,8 @@ module ibuf_top
       end
     end
     a_pick_to_slot: assert property (@(posedge core_clock) disable iff (!core_reset_b)
-      $past(desc_pop[q], 4) |-> (start_lanes != '0));
+      ($past(desc_pop[q], 4) && $past(core_reset_b, 1) && $past(core_reset_b, 2) && $past(core_reset_b, 3)
+       && $past(core_reset_b, 4)) |-> (start_lanes != '0));
   end
 
 endmodule

@@ -8,6 +8,7 @@ module ibuf_tb;
   localparam real RX_LOW_NS = 1.2797;             // 2.5597 ns in all
   localparam real PCLK_HALF_NS = 5.0;
   localparam longint unsigned RX_RESET_WINDOW_NS = 150;
+  localparam int RX_RECOVERY_CYCLES = 12;         // a start of frame this late after a receive reset is accepted
   localparam int RESET_SETTLE_CYCLES = 8;
   localparam int APB_SEES_CORE_PCLKS = 3;
   localparam int DS_STALL = 0;
@@ -122,9 +123,15 @@ module ibuf_tb;
   int min_length [NUM_PORTS];
   int max_length [NUM_PORTS];
   int high_percent [NUM_PORTS];
+  int untagged_percent [NUM_PORTS];
+  int bubble_percent [NUM_PORTS];               // valid low between words of a frame
+  int stray_percent [NUM_PORTS];                // valid word without rx_sop between frames
+  int restart_percent [NUM_PORTS];              // frames cut by the next start of frame
+  int tx_restart_at [NUM_PORTS];
   int gap_min [NUM_PORTS];
   int gap_max [NUM_PORTS];
   int rx_reset_cycles [NUM_PORTS];
+  int rx_recovery [NUM_PORTS];
   bit rx_in_reset [NUM_PORTS];
   bit sof_after_core_reset [NUM_PORTS];
   bit core_seen_high [NUM_PORTS];
@@ -171,6 +178,7 @@ module ibuf_tb;
 
   function automatic frame auto_frame(int p);
     int length = min_length[p] + $urandom_range(max_length[p] - min_length[p]);
+    if (untagged_percent[p] > 0 && $urandom_range(99) < untagged_percent[p]) return new_frame(p, length, 1'b0, 0, 1'b0);
     return class_frame(p, length, $urandom_range(99) < high_percent[p]);
   endfunction
 
@@ -179,6 +187,18 @@ module ibuf_tb;
   endtask
 
   // MAC DRIVER
+  // Inputs other than rx_valid carry random values while rx_valid is low.
+  task automatic rx_idle(int p, bit stray);
+    logic [127:0] data;
+    for (int i = 0; i < 4; i++) data[32*i +: 32] = $urandom();
+    rx_data[p] <= data;
+    rx_valid[p] <= stray;
+    rx_sop[p] <= stray ? 1'b0 : 1'($urandom());
+    rx_eop[p] <= 1'($urandom());
+    rx_empty[p] <= 4'($urandom());
+    rx_error[p] <= 1'($urandom());
+  endtask
+
   // The driver owns rx_rst_n so that a receive reset can end exactly one cycle before a start of frame.
   task automatic rx_step(int p);
     bit fresh = 1'b0;
@@ -208,29 +228,48 @@ module ibuf_tb;
       if (rx_reset_cycles[p] == 0) begin
         rx_rst_n[p] <= 1'b1;
         rx_in_reset[p] = 1'b0;
+        rx_recovery[p] = RX_RECOVERY_CYCLES;
         tx_current[p] = null;
         tx_gap[p] = 0;
         fresh = 1'b1;
       end
     end
 
+    // A frame that starts before the elastic buffer has left reset may be discarded whole.
+    if (rx_recovery[p] > 0 && !fresh) rx_recovery[p]--;
+
+    // Bubbles, and a start of frame that cuts the open frame off
+    if (tx_current[p] != null && bubble_percent[p] > 0 && $urandom_range(99) < bubble_percent[p]) begin
+      rx_idle(p, 1'b0);
+      return;
+    end
+    if (tx_current[p] != null && tx_word[p] == tx_restart_at[p] && (tx_queue[p].size() != 0 || auto_traffic[p])) begin
+      tx_current[p].cut = 1'b1;
+      tx_current[p].end_time = $time;
+      tx_current[p] = null;
+      tx_gap[p] = 0;
+    end
+
     if (tx_current[p] == null) begin
       if (tx_gap[p] > 0 && !fresh) begin
         tx_gap[p]--;
-        rx_valid[p] <= 1'b0;
+        rx_idle(p, stray_percent[p] > 0 && $urandom_range(99) < stray_percent[p]);
         return;
       end
       if (tx_queue[p].size() == 0 && auto_traffic[p]) tx_queue[p].push_back(auto_frame(p));
       if (tx_queue[p].size() == 0) begin
-        rx_valid[p] <= 1'b0;
+        rx_idle(p, 1'b0);
         return;
       end
       f = tx_queue[p].pop_front();
       tx_current[p] = f;
       tx_word[p] = 0;
+      tx_restart_at[p] = 0;
+      if (restart_percent[p] > 0 && f.words() > 2 && $urandom_range(99) < restart_percent[p])
+        tx_restart_at[p] = 1 + $urandom_range(f.words() - 3);
       if (rx_in_reset[p] || !core_rst_n)
         scoreboard.ports[p].start_frame(f, ENABLE_OFF, $time);
-      else if (fresh)
+      else if (fresh || rx_recovery[p] > 0)
         scoreboard.ports[p].start_frame(f, enable_state == ENABLE_OFF ? ENABLE_OFF : ENABLE_UNSURE, $time);
       else
         scoreboard.ports[p].start_frame(f, enable_state, $time);
@@ -374,13 +413,15 @@ module ibuf_tb;
     credit_init_shadow = credits;
   endtask
 
+  // The core carries out the write before pready, so slots may leave while the access completes.
+  // No slot is out and no credit owed before ENABLE, so the balance starts here.
   task automatic enable_block();
     enable_state = ENABLE_UNSURE;
-    reg_write(REG_CTRL, 32'h1);
+    expect_idle = 1'b0;
     credit_balance = credit_init_shadow;
     credit_tracking = 1'b1;
+    reg_write(REG_CTRL, 32'h1);
     enable_state = ENABLE_ON;
-    expect_idle = 1'b0;
   endtask
 
   // DOWNSTREAM, SLOT MONITOR AND NEIGHBOR BUS
@@ -656,6 +697,14 @@ module ibuf_tb;
     scoreboard.pattern_port = second_port;
     scoreboard.pattern_lane = (first_length + 7) / 8 % 4;
     ds_extra = DOWNSTREAM_DEPTH;
+    waited = 0;
+    while (scoreboard.ports[first_port].pending_count() != 0 || scoreboard.ports[second_port].pending_count() != 0) begin
+      @(posedge core_clk);
+      if (++waited > 2000) begin
+        fail("spill frames did not leave");
+        break;
+      end
+    end
     wait_quiet(50, 2000);
     if (!scoreboard.seen_pattern)
       fail($sformatf("%0d-byte spill from port %0d was not followed by port %0d in lane %0d",
@@ -796,6 +845,7 @@ module ibuf_tb;
     wait_ports_idle();
     core_reset(20);
     expect_reg(REG_CREDIT, 0, "CREDIT after a core reset");
+    set_ring_split(0, 384);
     ds_mode = DS_DRAIN;
     enable_block();
     expect_reg(REG_CREDIT, DOWNSTREAM_DEPTH, "CREDIT after ENABLE");
@@ -804,14 +854,20 @@ module ibuf_tb;
     wait_ports_idle();
     wait_quiet(50, 5000);
 
-    // Port 0 fills its high ring with 2,000-byte frames while the downstream is stalled for 1 us,
-    // then keeps receiving at line rate while its stored frames are read back to back
+    // Port 0 fills its 384-word high ring with three 2,000-byte frames while the downstream is stalled
+    // for about 1.5 us, then keeps receiving at line rate while they are read back to back. The release
+    // is timed so that the next frame is admitted as the first read ends and is written during the other two.
+    set_threshold(0, CLASS_HIGH, 300);
     ds_mode = DS_STALL;
     min_length[0] = 2000;
     max_length[0] = 2000;
     high_percent[0] = 100;
+    gap_min[0] = 0;
+    gap_max[0] = 0;
     auto_traffic[0] = 1'b1;
-    wait_cycles(1000);
+    wait_cycles(1100);
+    do @(posedge rx_clk[0]); while (tx_current[0] == null || tx_word[0] != 1);
+    repeat (94) @(posedge rx_clk[0]);
     ds_mode = DS_DRAIN;
     wait_cycles(2500);
     wait_ports_idle();
@@ -1036,10 +1092,21 @@ module ibuf_tb;
         expect_reg(port_reg(p, COUNTER_INDEX[k]), {8'(p), 8'(k), 16'hA55A}, $sformatf("port %0d %s after a write", p, COUNTER_NAME[k]));
     end
 
+    // The other value of every threshold bit
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_write(port_reg(p, PREG_THRESH_LOW), 32'h3FF ^ (10 * p + 3));
+      reg_write(port_reg(p, PREG_THRESH_HIGH), 0);
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      expect_reg(port_reg(p, PREG_THRESH_LOW), 32'h3FF ^ (10 * p + 3), $sformatf("port %0d THRESH_LOW after a second write", p));
+      expect_reg(port_reg(p, PREG_THRESH_HIGH), 0, $sformatf("port %0d THRESH_HIGH after writing 0", p));
+    end
+
     // Back to a working setup, counters counting on from written values
     for (int p = 0; p < NUM_PORTS; p++) begin
       reg_write(port_reg(p, PREG_PCP_MAP), PCP_MAP_RESET);
-      reg_write(port_reg(p, PREG_DEFAULT_CLASS), 0);
+      reg_write(port_reg(p, PREG_DEFAULT_CLASS), p % 2 == 0);
+      scoreboard.ports[p].default_class = p % 2 == 0;
       set_threshold(p, CLASS_LOW, THRESH_RESET);
       set_threshold(p, CLASS_HIGH, THRESH_RESET);
       for (int k = 0; k < NUM_COUNTERS; k++) scoreboard.ports[p].base[k] = {8'(p), 8'(k), 16'hA55A};
@@ -1048,6 +1115,11 @@ module ibuf_tb;
     set_ring_split(0, 200);
     set_ring_split(1, 384);
     set_ring_split(2, 128);
+    set_ring_split(3, 310);
+    set_ring_split(4, 254);
+    set_ring_split(5, 340);
+    set_ring_split(6, 170);
+    set_ring_split(7, 364);
     set_credit_init(12);
     slot_count_base = 32'hDEAD_BEEF;
     segment_count_base = 32'h1234_5678;
@@ -1065,11 +1137,16 @@ module ibuf_tb;
     reg_write(split_reg(0), 256);
     expect_reg(split_reg(0), 200, "RING_SPLIT[0] written with ENABLE set");
 
-    // Traffic over the moved ring splits, then a counter written while it counts
+    // Traffic over the moved ring splits, with untagged frames, bubbles, stray words and frames cut
+    // by a start of frame, then a counter written while it counts
     for (int p = 0; p < NUM_PORTS; p++) begin
       min_length[p] = 64;
       max_length[p] = 300;
       high_percent[p] = 50;
+      untagged_percent[p] = 20;
+      bubble_percent[p] = 10;
+      stray_percent[p] = 20;
+      restart_percent[p] = 10;
       gap_min[p] = 0;
       gap_max[p] = 2;
       auto_traffic[p] = 1'b1;
@@ -1151,6 +1228,7 @@ module ibuf_tb;
 
   // RUN
   initial begin
+    $timeformat(-9, 0, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
