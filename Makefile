@@ -5,6 +5,8 @@ RTL_FILES := rtl/ibuf_pkg.sv $(filter-out rtl/ibuf_pkg.sv,$(sort $(wildcard rtl/
 LINT_DIR := build/lint
 
 include flow/ibuf_port.mk
+include flow/ibuf_top.mk
+include flow/checks.mk
 
 .PHONY: ci lint lock
 

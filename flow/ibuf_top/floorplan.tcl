@@ -1,0 +1,280 @@
+source flow/scripts/setup.tcl
+source flow/scripts/pins.tcl
+open_design $build_dir/synth.v
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# DIE AND ROWS
+# The die is fixed by the partition outline, channels and band (see the plan's
+# die derivation), so it does not move when the partition is resized.
+# The core keeps four rows off the die edge, so the outer rails stay inside it.
+set die_width 548.0
+set die_height 260.0
+set core_inset 1.08
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] \
+    [expr {$die_height - $core_inset}]] -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+proc find_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# PARTITIONS
+# Every partition is centred in a slot of the planned outline (123.12 um), so
+# the SRAMs and the band keep their places when synthesis resizes the
+# partition. Its outer edge stays 6 um from the die edge. The upper row is in
+# R0. The lower row is turned by R180, which faces its inner edge to the band
+# and puts its write pins over its own bank pair.
+set partition_master [[ord::get_db] findMaster ibuf_port]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set channel 12.0
+set edge_margin 6.0
+set slot_width [expr {max(123.12, $partition_width)}]
+set slot_pitch [expr {$slot_width + $channel}]
+set side_margin [expr {($die_width - 4 * $slot_width - 3 * $channel) / 2}]
+if {$side_margin < $edge_margin} {
+  utl::error FLW 1 "a partition $partition_width um wide does not fit the die"
+}
+set lower_orient R180
+
+foreach inst [find_instances ibuf_port] {
+  if {![regexp {^u_port(\d)$} [$inst getName] -> port]} {
+    utl::error FLW 9 "unexpected partition instance [$inst getName]"
+  }
+  set slot_x($port) [expr {$side_margin + ($port % 4) * $slot_pitch}]
+  set x [expr {$slot_x($port) + ($slot_width - $partition_width) / 2}]
+  if {$port < 4} {
+    place_macro -macro_name [$inst getName] -orientation R0 \
+      -location [list $x [expr {$die_height - $edge_margin - $partition_height}]]
+  } else {
+    place_macro -macro_name [$inst getName] -orientation $lower_orient \
+      -location [list $x $edge_margin]
+  }
+}
+
+# SRAMS
+# Each column holds the upper port's pair on the left and the lower port's on
+# the right. Bank 0 is mirrored so that the pins of a pair face the 25 um gap.
+set sram_master [[ord::get_db] findMaster fakeram_256x128]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+set sram_gap 25.0
+set sram_y [expr {($die_height - $sram_height) / 2}]
+set pair_width [expr {2 * $sram_width + $sram_gap}]
+set pair_margin [expr {($slot_width - 2 * $pair_width) / 4}]
+
+set sram_count 0
+foreach inst [find_instances fakeram_256x128] {
+  if {![regexp {^u_bank_p(\d)_b(\d)/} [$inst getName] -> port bank]} {
+    utl::error FLW 2 "unexpected SRAM instance [$inst getName]"
+  }
+  set x [expr {$slot_x([expr {$port % 4}]) + $pair_margin}]
+  if {$port >= 4} {
+    set x [expr {$x + $pair_width + 2 * $pair_margin}]
+  }
+  if {$bank == 0} {
+    place_macro -macro_name [$inst getName] -orientation MY -location [list $x $sram_y]
+  } else {
+    place_macro -macro_name [$inst getName] -orientation R0 \
+      -location [list [expr {$x + $sram_width + $sram_gap}] $sram_y]
+  }
+  incr sram_count
+}
+if {$sram_count != 16} {
+  utl::error FLW 3 "found $sram_count SRAMs, expected 16"
+}
+
+foreach inst [concat [find_instances ibuf_port] [find_instances fakeram_256x128]] {
+  $inst setPlacementStatus FIRM
+}
+
+# ROWS AND TAPS
+# Rows shorter than 14 um (channels, side margins, gaps between SRAM columns)
+# are removed, because the tap inserter leaves them without taps.
+set macro_halo 2.0
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# TOP PINS OVER THE PARTITIONS
+# Every receive and chain port of the top wires straight to the partition pin
+# below it (rxN_clk through its clock mux), so each top pin takes the x of that
+# partition pin.
+set die_area [$block getDieArea]
+set partition_pins {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set port_name [$bterm getName]
+  if {![regexp {^(rx\d_|scan_in\[|scan_out\[)} $port_name]} {
+    continue
+  }
+  set partition_iterm ""
+  if {[regexp {^rx(\d)_clk$} $port_name -> port]} {
+    set partition_iterm [[$block findInst u_port$port] findITerm rx_clk]
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "ibuf_port"} {
+        set partition_iterm $iterm
+        break
+      }
+    }
+  }
+  if {$partition_iterm eq ""} {
+    continue
+  }
+  set box [$partition_iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {[ord::dbu_to_microns [$box yMin]] > $die_height / 2} {
+    set y $die_height
+  } else {
+    set y 0
+  }
+  place_pin -pin_name $port_name -layer M5 -location [list $x $y] -force_to_die_boundary
+  lappend partition_pins $port_name
+}
+utl::info FLW 4 "[llength $partition_pins] top pins placed over their partition pins"
+
+# OTHER TOP PINS
+# The neighbor bus is on M6 at equal heights on both edges, so blocks can be
+# chained edge to edge. Everything else on the west and east edges is on M4.
+set band_low [expr {$edge_margin + $partition_height + 3.0}]
+set band_high [expr {$die_height - $edge_margin - $partition_height - 3.0}]
+set centre [expr {$die_width / 2}]
+
+place_pin_row {core_clk core_rst_n scan_clk scan_en test_mode} M5 N \
+  [expr {$centre - $channel / 2 + 1.0}] [expr {$centre + $channel / 2 - 1.0}]
+place_pin_row [bus_ports nbr_in*] M6 W $band_low $band_high
+place_pin_row [bus_ports nbr_out*] M6 E $band_low $band_high
+
+set west_pins [concat {pclk presetn psel penable pwrite} [bus_ports paddr*] [bus_ports pwdata*] \
+  [bus_ports prdata*] {pready pslverr} {scan_in[32] scan_in[33] scan_in[34] scan_in[35]} \
+  {scan_in[36] scan_out[36]}]
+place_pin_row $west_pins M4 W $band_low $band_high
+
+set east_pins [concat [bus_ports slot_data*] [bus_ports slot_valid*] [bus_ports slot_sop*] \
+  [bus_ports slot_eop*] [bus_ports slot_class*] [bus_ports slot_port*] [bus_ports slot_bytes*] \
+  slot_credit {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+place_pin_row $east_pins M4 E $band_low $band_high
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} {
+      set placed 1
+    }
+  }
+  if {!$placed} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  utl::error FLW 5 "top pins without a place: $unplaced"
+}
+
+# CLOCK MUXES
+# Each mux is fixed in the edge margin next to the pin it serves, in the
+# nearest row and on the nearest free sites, because taps already stand in the
+# rows.
+proc place_cell_near {inst_name x y} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set width [[$inst getMaster] getWidth]
+  set target_x [ord::microns_to_dbu $x]
+  set target_y [ord::microns_to_dbu $y]
+  set best ""
+  set best_distance 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$target_x < [$box xMin] || $target_x >= [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 6 "no row at $x for $inst_name"
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set row_y [$box yMin]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {![$other isPlaced]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      lappend taken [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  set start [expr {[$box xMin] + (($target_x - [$box xMin]) / $site) * $site}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+      if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$best getOrient]
+        $inst setLocation $candidate $row_y
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  utl::error FLW 7 "no free site near $x $y for $inst_name"
+}
+
+proc pin_centre {bterm_name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $bterm_name] getBPins] 0] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Margin rows that the halo leaves between a partition and the die edge.
+set margin_offset [expr {($core_inset + $edge_margin - $macro_halo) / 2}]
+foreach mux {u_rx0 u_rx1 u_rx2 u_rx3 u_rx4 u_rx5 u_rx6 u_rx7 u_core} {
+  set port_name [string range $mux 2 end]_clk
+  lassign [pin_centre $port_name] x y
+  if {$y > $die_height / 2} {
+    set y [expr {$die_height - $margin_offset}]
+  } else {
+    set y $margin_offset
+  }
+  place_cell_near ${mux}_clock_mux/u_mode_invert [expr {$x - 0.5}] $y
+  place_cell_near ${mux}_clock_mux/u_select $x $y
+}
+lassign [pin_centre pclk] x y
+place_cell_near u_apb_clock_mux/u_mode_invert 2.0 $y
+place_cell_near u_apb_clock_mux/u_select 2.5 $y
+
+# REPORTS
+set core_rows 0
+foreach row [$block getRows] {
+  incr core_rows
+}
+utl::info FLW 8 "$core_rows rows after cutting, [llength [find_instances TAPCELL_ASAP7_75t_L]] taps"
+report_design_area
+
+save_stage floorplan

@@ -1,0 +1,104 @@
+source flow/scripts/setup.tcl
+open_design $build_dir/pdn.odb
+set block [ord::get_db_block]
+set reports $build_dir/reports
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# REGIONS
+# The neighbor bus stages go near a third and two thirds of the width and the
+# slot and credit registers to the east end, so that every port path keeps
+# its budget. Left free, placement pulls all three towards the centre. The
+# fences lie in the logic strips, clear of the bank gaps.
+proc fence {name pattern boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 10 "no instance matches $pattern"
+  }
+  utl::info FLW 11 "$count instances fenced in $name"
+}
+
+set band_low 0
+set band_high 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ibuf_port"} {
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box yMin]] > 130} {
+      set band_high [expr {min($band_high, [ord::dbu_to_microns [$box yMin]])}]
+    } else {
+      set band_low [expr {max($band_low, [ord::dbu_to_microns [$box yMax]])}]
+    }
+  }
+}
+set sram_low 88.0
+set sram_high 172.0
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set lower_strip [list $band_low [expr {$sram_low - 2.0}]]
+set upper_strip [list [expr {$sram_high + 2.0}] $band_high]
+
+foreach stage {stage nbr_out} centre [list [expr {$die_width / 3}] [expr {2 * $die_width / 3}]] {
+  fence neighbor_$stage "u_passthru/${stage}*" \
+    [list [list [expr {$centre - 20}] [lindex $lower_strip 0] [expr {$centre + 20}] [lindex $lower_strip 1]]]
+}
+fence slot_out "u_slot_out/*" [list \
+  [list [expr {$die_width - 46}] [lindex $lower_strip 0] [expr {$die_width - 1.08}] [lindex $lower_strip 1]] \
+  [list [expr {$die_width - 46}] [lindex $upper_strip 0] [expr {$die_width - 1.08}] [lindex $upper_strip 1]]]
+
+# GLOBAL PLACEMENT
+# The band is routing-bound at about a tenth of its area in cells, so the
+# target density is kept low to spread the logic over the strips.
+global_placement -timing_driven -density 0.45
+estimate_parasitics -placement
+report_worst_slack -max > $reports/place_global.rpt
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin 0.0 -max_utilization 60
+detailed_placement
+
+# Each fenced cell must lie inside its fence. The fences are then removed,
+# because check_placement stops with a vector range error on a database that
+# has groups, and later stages only legalize in place.
+set outside {}
+foreach group [$block getGroups] {
+  set boundaries [[$group getRegion] getBoundaries]
+  foreach inst [$group getInsts] {
+    set box [$inst getBBox]
+    set inside 0
+    foreach boundary $boundaries {
+      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+          && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      lappend outside [$inst getName]
+    }
+  }
+  odb::dbGroup_destroy $group
+}
+if {[llength $outside] > 0} {
+  utl::error FLW 12 "[llength $outside] fenced cells outside their fence: [lrange $outside 0 9]"
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage placed
