@@ -67,6 +67,7 @@ The low-class ring holds pairs ``RING_SPLIT`` to 255 and the high-class ring hol
 
 - The class of a frame is ``PCP_MAP[pcp]`` if bytes 12 and 13 are 0x81 and 0x00 (TPID 0x8100), where ``pcp`` is bits 7:5 of byte 14. Otherwise it is ``DEFAULT_CLASS``.
 - At its first word a frame is admitted if the ring of its class holds fewer words than the threshold in force and the class's descriptor queue holds fewer than ``DESC_DEPTH`` entries. Otherwise the whole frame is discarded and counted in ``DROP_LOW`` or ``DROP_HIGH``.
+  A good frame holds an entry of its class queue from its last word until the top reports it read (``rd_done``), so an entry still counts after its pop and while its descriptor waits for its bank writes.
 - The threshold in force is the smaller of ``THRESH_LOW`` (``THRESH_HIGH``) and the ring's size less 126 words.
 - A ring holds every word pair from the oldest frame that the top has not finished reading to the pair after the last word written, the frame being written included.
 - The writer stores at most 125 words of a frame. A frame that is shorter than 64 bytes, longer than 2,000 bytes or ends with the error flag is rewound at its end, its descriptor is never queued, and it is counted once: in ``ERROR_FRAMES`` if it has the error flag, else ``RUNT_FRAMES`` or ``OVERSIZE_FRAMES``. A dropped frame is counted only in the drop counter.
@@ -80,7 +81,7 @@ Slot bus
 - The credit count is loaded from ``CREDIT_INIT`` in the cycle after ``ENABLE`` is set, and then moves by ``+slot_credit - issued``. Credits returned while ``ENABLE`` is clear are ignored.
 - Frames are packed back to back in segments. A slot holds the rest of the frame that spilled from the slot before, then at most one new frame, which comes from another port. The valid segments of a slot form a prefix.
 - A frame that is picked (S0) shows its first segment on the slot bus exactly five cycles later, when no write holds the bank. Its segments then follow in consecutive issued slots. A slot in which S0 issues nothing has no valid segment, and the frame in progress resumes in the next slot.
-- While any port raises ``wrq_high``, S0 issues nothing in one cycle of every four.
+- While any port raises ``wrq_high``, S0 issues nothing in one cycle of every four. These cycles keep one phase from the core reset on, so any two of them are a multiple of four cycles apart.
 - The downstream slot buffer must be reset with ``core_rst_n``, because a core reset reloads the credit count and discards the slots in flight.
 
 Packer

@@ -112,8 +112,10 @@ package ibuf_model_pkg;
   // Admission depends on when the top finishes reading earlier frames, which the bench cannot see.
   // At the start word the model therefore bounds the ring fill and queue depth from above with
   // every frame not yet seen complete on the slot bus, and from below only for a queue that is
-  // held still (quantum 0). A frame is ADMIT when the upper bound admits it, DROP when the lower
-  // bound refuses it, and MAY_DROP otherwise; the drop counters settle the MAY_DROP frames.
+  // held still (quantum 0), with its frames not yet started. A queue entry is held until rd_done,
+  // so a started frame still counts in the upper bound. A frame is ADMIT when the upper bound
+  // admits it, DROP when the lower bound refuses it, and MAY_DROP otherwise; the drop counters
+  // settle the MAY_DROP frames.
   class port_model;
     int port;
     bit [7:0] pcp_map = PCP_MAP_RESET;
@@ -130,6 +132,7 @@ package ibuf_model_pkg;
     longint unsigned live_start [NUM_COUNTERS];
     longint unsigned live_end [NUM_COUNTERS];
     int delivered_count;
+    int last_delivered_seq;
     longint unsigned delivered_bytes [2];
 
     function new(int port);
@@ -199,8 +202,8 @@ package ibuf_model_pkg;
         frame g = queue[class_id][i];
         if (g.admission == DROP) continue;
         fill_high += g.ring_words();
-        if (!g.started) entries_high++;
-        if (frozen[class_id] && g.admission == ADMIT && !g.may_vanish && !g.may_cut) begin
+        entries_high++;
+        if (frozen[class_id] && g.admission == ADMIT && !g.may_vanish && !g.may_cut && !g.started) begin
           fill_low += g.ring_words();
           entries_low++;
         end
@@ -208,7 +211,7 @@ package ibuf_model_pkg;
 
       words_limit = limit(class_id);
       if (fill_high < words_limit && entries_high < DESC_DEPTH) f.admission = ADMIT;
-      else if (frozen[class_id] && (fill_low >= words_limit || entries_low >= DESC_DEPTH)) f.admission = DROP;
+      else if (words_limit <= 0 || frozen[class_id] && (fill_low >= words_limit || entries_low >= DESC_DEPTH)) f.admission = DROP;
       else f.admission = MAY_DROP;
 
       if (f.kind == GOOD) queue[class_id].push_back(f);
@@ -268,6 +271,7 @@ package ibuf_model_pkg;
       void'(queue[f.class_id].pop_front());
       f.delivered = 1;
       delivered_count++;
+      last_delivered_seq = f.seq;
       delivered_bytes[f.class_id] += f.length;
     endfunction
 
@@ -389,6 +393,12 @@ package ibuf_model_pkg;
     function int pending_count();
       return queue[0].size() + queue[1].size();
     endfunction
+
+    function bit has_waiting(int class_id);
+      foreach (queue[class_id][i])
+        if (!queue[class_id][i].started && queue[class_id][i].admission == ADMIT) return 1;
+      return 0;
+    endfunction
   endclass
 
   // SLOT BUS
@@ -412,9 +422,50 @@ package ibuf_model_pkg;
     int pattern_spill = -1;
     int pattern_port = -1;
     int pattern_lane = -1;
+    bit order_check;                             // every queued frame is known and no deficit runs out
+    int last_pick [2];
+    int order_picks;
 
     function new();
       foreach (ports[p]) ports[p] = new(p);
+    endfunction
+
+    // Pick order among the waiting frames: high class first, and within a class the first port
+    // after the one last picked in it. A queue waits out the three cycles after its pop, and the
+    // port of the frame that spills into the slot is skipped.
+    function void check_order(int port, int class_id, int spill_port);
+      bit eligible [2][NUM_PORTS];
+      bit any [2] = '{0, 0};
+      int expected_class;
+      int expected_port = -1;
+
+      foreach (eligible[c, p]) begin
+        eligible[c][p] = p != spill_port && cycle - last_start[2*p + c] > 3 && ports[p].has_waiting(c);
+        any[c] |= eligible[c][p];
+      end
+      order_picks++;
+      if (!any[0] && !any[1]) begin
+        fail($sformatf("frame of port %0d class %0d starts with no queue eligible", port, class_id));
+        return;
+      end
+      expected_class = any[CLASS_HIGH] ? CLASS_HIGH : CLASS_LOW;
+      if (class_id != expected_class) begin
+        fail($sformatf("frame of port %0d class %0d starts while class %0d is eligible", port, class_id, expected_class));
+        return;
+      end
+      if (last_pick[class_id] >= 0) begin
+        for (int k = 1; k <= NUM_PORTS && expected_port < 0; k++)
+          if (eligible[class_id][(last_pick[class_id] + k) % NUM_PORTS]) expected_port = (last_pick[class_id] + k) % NUM_PORTS;
+        if (port != expected_port)
+          fail($sformatf("class %0d picks port %0d after port %0d, expected port %0d", class_id, port, last_pick[class_id], expected_port));
+      end
+      last_pick[class_id] = port;
+    endfunction
+
+    function void start_order_check();
+      order_check = 1;
+      last_pick = '{-1, -1};
+      order_picks = 0;
     endfunction
 
     function void clear_counts();
@@ -487,6 +538,7 @@ package ibuf_model_pkg;
           if (port == spill_port)
             fail($sformatf("new frame in segment %0d comes from port %0d, the port of the spill frame", k, port));
           if (starts > 1) fail("two frames start in one slot");
+          if (order_check) check_order(port, class_id, spill_port);
           start_frame(lane, port, class_id);
           last_start[2*port + class_id] = cycle;
           if (spill_port == pattern_spill && port == pattern_port && k == pattern_lane) seen_pattern = 1;

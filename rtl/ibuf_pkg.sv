@@ -2,7 +2,7 @@
 package ibuf_pkg;
 
   // SIZING
-  localparam int DESC_DEPTH = 32;               // descriptor entries per class queue (16 to 48)
+  localparam int DESC_DEPTH = 16;               // descriptor entries per class queue (16 to 48)
   localparam int NUM_PORTS = 8;
   localparam int NUM_QUEUES = 2 * NUM_PORTS;    // queue q = 2 * port + class
 

@@ -14,6 +14,10 @@ module ibuf_tb;
   localparam int DS_STALL = 0;
   localparam int DS_DRAIN = 1;
   localparam int DS_RANDOM = 2;
+  localparam int DS_SINK = 3;                     // takes slots but returns no credit
+  localparam int HOLD_CREDIT_MARGIN = 10;         // bench credit balance that leaves the block at least one
+  localparam int HOLD_CREDIT_CYCLES = 8;
+  localparam int MIN_HOLDS_SEEN = 4;
 
   // CLOCKS AND RESETS
   real core_period = 1.0;
@@ -112,6 +116,12 @@ module ibuf_tb;
   int ds_peak;
   int credit_balance;
   bit credit_tracking;
+
+  // Write hold cadence
+  int credit_sure_cycles;
+  bit hold_seen;
+  longint unsigned last_hold_cycle;
+  int hold_count;
 
   // Per-port transmit state
   frame tx_queue [NUM_PORTS][$];
@@ -444,6 +454,18 @@ module ibuf_tb;
     if (!core_rst_n) core_low_cycles++;
     else core_low_cycles = 0;
 
+    // An empty slot inside an open frame while the block surely holds a credit is a write hold.
+    // Such cycles recur every four cycles from the core reset on.
+    if (credit_tracking && credit_balance >= HOLD_CREDIT_MARGIN) credit_sure_cycles++;
+    else credit_sure_cycles = 0;
+    if (monitor_on && !issued && scoreboard.in_frame && enable_state == ENABLE_ON && credit_sure_cycles > HOLD_CREDIT_CYCLES) begin
+      if (hold_seen && (core_cycles - last_hold_cycle) % 4 != 0)
+        fail($sformatf("write hold cycles %0d cycles apart, not a multiple of four", core_cycles - last_hold_cycle));
+      hold_seen = 1'b1;
+      last_hold_cycle = core_cycles;
+      hold_count++;
+    end
+
     if (monitor_on) begin
       scoreboard.check_slot(slot_data, slot_valid, slot_sop, slot_eop, slot_class, slot_port, slot_bytes);
       scoreboard.update_waits();
@@ -458,12 +480,12 @@ module ibuf_tb;
       ds_extra = 0;
       slot_credit <= 1'b0;
     end else begin
-      pop = ds_occupancy > 0 && (ds_mode == DS_DRAIN || (ds_mode == DS_RANDOM && $urandom_range(99) < ds_percent));
+      pop = ds_occupancy > 0 && (ds_mode inside {DS_DRAIN, DS_SINK} || (ds_mode == DS_RANDOM && $urandom_range(99) < ds_percent));
       if (issued && ds_occupancy >= DOWNSTREAM_DEPTH)
         fail($sformatf("downstream overflow: slot issued with %0d slots already buffered", ds_occupancy));
       if (pop) begin
         ds_occupancy--;
-        ds_owed++;
+        if (ds_mode != DS_SINK) ds_owed++;
       end
       if (issued) ds_occupancy++;
       if (ds_occupancy > ds_peak) ds_peak = ds_occupancy;
@@ -529,6 +551,7 @@ module ibuf_tb;
     slot_count_base = 0;
     segment_count_base = 0;
     expect_idle = 1'b1;
+    hold_seen = 1'b0;
   endfunction
 
   task automatic initial_reset();
@@ -585,7 +608,7 @@ module ibuf_tb;
     $display("FIGURE cycles %0d", core_cycles);
     for (int p = 0; p < NUM_PORTS; p++)
       $display("port %0d sent %0d frames, delivered %0d", p, frames_sent[p], scoreboard.ports[p].delivered_count);
-    $display("downstream peak %0d slots, %0d errors", ds_peak, ibuf_model_pkg::error_count);
+    $display("downstream peak %0d slots, %0d write hold cycles seen, %0d errors", ds_peak, hold_count, ibuf_model_pkg::error_count);
     if (ibuf_model_pkg::error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -630,6 +653,7 @@ module ibuf_tb;
   // TEST: SINGLE PORT
   task automatic test_single();
     int lengths [3] = '{64, 65, 96};
+    int holds_before;
 
     enable_block();
 
@@ -664,6 +688,35 @@ module ibuf_tb;
     if (scoreboard.ports[2].delivered_bytes[0] < 2 * 16 * 256 || scoreboard.ports[2].delivered_bytes[1] < 2 * 16 * 256)
       fail($sformatf("port 2 moved only %0d and %0d bytes, too few to wrap its rings",
                      scoreboard.ports[2].delivered_bytes[0], scoreboard.ports[2].delivered_bytes[1]));
+
+    // Two 2,000-byte frames held in each port's high queue are read back to back, one port at a time,
+    // with credit to spare while that port receives 64-byte low frames, each followed by a high frame
+    // that a zero threshold drops. The port's writes back up, so the write holds show on the slot bus,
+    // and a low frame can start from the backlog with its first bank already free.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      set_quantum(2 * p + CLASS_HIGH, 0);
+      gap_min[p] = 0;
+      gap_max[p] = 0;
+      send(p, class_frame(p, MAX_FRAME_BYTES, 1'b1));
+      send(p, class_frame(p, MAX_FRAME_BYTES, 1'b1));
+    end
+    wait_ports_idle();
+    wait_cycles(100);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      set_threshold(p, CLASS_HIGH, 0);
+      for (int i = 0; i < 10; i++) begin
+        send(p, class_frame(p, 64, 1'b0));
+        send(p, class_frame(p, 100 + $urandom_range(28), 1'b1));
+      end
+      do @(posedge rx_clk[p]); while (tx_current[p] == null || tx_word[p] != 1);
+      holds_before = hold_count;
+      set_quantum(2 * p + CLASS_HIGH, QUANTUM_RESET);
+      wait_ports_idle();
+      wait_quiet(20, 5000);
+      if (hold_count - holds_before < MIN_HOLDS_SEEN)
+        fail($sformatf("only %0d write hold cycles seen while port %0d was read back to back", hold_count - holds_before, p));
+      set_threshold(p, CLASS_HIGH, THRESH_RESET);
+    end
   endtask
 
   // TEST: SPILL INTO A COLUMN PARTNER
@@ -712,6 +765,88 @@ module ibuf_tb;
     scoreboard.pattern_spill = -1;
   endtask
 
+  // EXACT CREDIT
+  // With CREDIT_INIT 0 and a downstream that returns nothing, the block holds only the credits given
+  // here. Each grant is no more than the slots that the frames still need, so every frame leaves and
+  // the count ends at zero, and frames sent next wait in their queues until the next grant.
+  task automatic send_counted(int p, frame f, ref longint unsigned segments);
+    send(p, f);
+    segments += f.segments();
+  endtask
+
+  task automatic drain_exact(longint unsigned first_segment, longint unsigned segments);
+    int waited = 0;
+    forever begin
+      longint unsigned left = segments - (scoreboard.segments - first_segment);
+      if (left == 0) break;
+      if (ds_extra == 0 && credit_balance == 0) ds_extra = int'((left + 3) / 4);
+      @(posedge core_clk);
+      if (++waited > 20000) begin
+        fail($sformatf("%0d segments still queued after %0d cycles", left, waited));
+        break;
+      end
+    end
+    wait_cycles(10);
+    if (credit_balance != 0) fail($sformatf("%0d credits left after an exact drain", credit_balance));
+  endtask
+
+  task automatic start_exact_credit();
+    core_reset(3);
+    set_credit_init(0);
+    ds_mode = DS_SINK;
+    enable_block();
+  endtask
+
+  // Pick order within a class: low frames waiting on five ports and high frames on two, one of
+  // which also has low frames, all queued before the first credit
+  task automatic pick_order_case();
+    int low_ports [5] = '{0, 1, 2, 4, 6};
+    longint unsigned first_segment = scoreboard.segments;
+    longint unsigned segments = 0;
+
+    for (int i = 0; i < 6; i++) begin
+      foreach (low_ports[k]) send_counted(low_ports[k], class_frame(low_ports[k], 64 + $urandom_range(64), 1'b0), segments);
+      send_counted(7, class_frame(7, 64 + $urandom_range(64), 1'b1), segments);
+      if (i < 2) send_counted(2, class_frame(2, 64 + $urandom_range(64), 1'b1), segments);
+    end
+    wait_ports_idle();
+    wait_cycles(100);
+    scoreboard.start_order_check();
+    drain_exact(first_segment, segments);
+    scoreboard.order_check = 1'b0;
+    if (scoreboard.order_picks != 38) fail($sformatf("pick order checked on %0d frames, expected 38", scoreboard.order_picks));
+  endtask
+
+  // Every descriptor queue full with its oldest entry at each index in turn, with nothing popped
+  task automatic full_queue_rounds();
+    int long_length = (DESC_DEPTH - 1) * ring_words_of(128) < THRESH_RESET ? 128 : 64;
+    longint unsigned first_segment;
+    longint unsigned segments;
+
+    for (int round = 0; round < DESC_DEPTH; round++) begin
+      first_segment = scoreboard.segments;
+      segments = 0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int i = 0; i < 2 * DESC_DEPTH; i++)
+          send_counted(p, class_frame(p, i % 4 < 2 ? 64 : long_length, i % 2 == 1), segments);
+      wait_ports_idle();
+      wait_cycles(50);
+      drain_exact(first_segment, segments);
+
+      // One more push on every queue moves the oldest entry of the next fill one index on
+      first_segment = scoreboard.segments;
+      segments = 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        send_counted(p, class_frame(p, 64, 1'b0), segments);
+        send_counted(p, class_frame(p, 64, 1'b1), segments);
+      end
+      wait_ports_idle();
+      drain_exact(first_segment, segments);
+    end
+    ds_mode = DS_DRAIN;
+    ds_extra = DOWNSTREAM_DEPTH;
+  endtask
+
   task automatic test_spill();
     spill_case(1, 88, 5, 65);
     spill_case(5, 88, 1, 65);
@@ -720,6 +855,9 @@ module ibuf_tb;
     spill_case(3, 104, 7, 72);
     spill_case(0, 88, 1, 65);
     spill_case(4, 65, 0, 88);
+    start_exact_credit();
+    pick_order_case();
+    full_queue_rounds();
   endtask
 
   // TEST: TAIL DROP, ERRORED FRAMES AND RING SPLIT
@@ -779,6 +917,25 @@ module ibuf_tb;
     set_quantum(4, QUANTUM_RESET);
     set_quantum(6, QUANTUM_RESET);
     set_quantum(7, QUANTUM_RESET);
+    wait_quiet(100, 20000);
+
+    // Every low ring held within 125 words of full, then a long frame dropped at admission. Its words
+    // must not reach the ring, where they would wrap over the oldest stored frame.
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int fill = 0;
+      set_quantum(2 * p + CLASS_LOW, 0);
+      while (fill < scoreboard.ports[p].limit(CLASS_LOW)) begin
+        send(p, class_frame(p, MAX_FRAME_BYTES, 1'b0));
+        fill += ring_words_of(MAX_FRAME_BYTES);
+      end
+      if (scoreboard.ports[p].ring_size(CLASS_LOW) - fill >= MAX_FRAME_WORDS)
+        fail($sformatf("port %0d low ring keeps %0d words free", p, scoreboard.ports[p].ring_size(CLASS_LOW) - fill));
+      send(p, class_frame(p, MAX_FRAME_BYTES, 1'b0));
+    end
+    wait_ports_idle();
+    wait_cycles(300);
+    for (int p = 0; p < NUM_PORTS; p++) expect_held(p);
+    for (int p = 0; p < NUM_PORTS; p++) set_quantum(2 * p + CLASS_LOW, QUANTUM_RESET);
     wait_quiet(100, 20000);
 
     // Classification by PCP map and default class
@@ -894,6 +1051,7 @@ module ibuf_tb;
 
   // TEST: RESETS
   task automatic test_resets();
+    frame first_after_reset [NUM_PORTS];
     logic [31:0] data;
     bit error;
     logic [31:0] counted;
@@ -914,7 +1072,10 @@ module ibuf_tb;
     set_quantum(4, 0);
     set_quantum(5, 0);
     wait_cycles(300);
-    for (int p = 0; p < NUM_PORTS; p++) receive_reset(p, 3 + p, class_frame(p, 64 + 8 * p, p % 2 == 1));
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      first_after_reset[p] = class_frame(p, 64 + 8 * p, p % 2 == 1);
+      receive_reset(p, 3 + p, first_after_reset[p]);
+    end
     wait_cycles(200);
     set_quantum(4, QUANTUM_RESET);
     set_quantum(5, QUANTUM_RESET);
@@ -949,6 +1110,14 @@ module ibuf_tb;
     presetn <= 1'b1;
     apb_lock.put();
     expect_reg(port_reg(2, PREG_THRESH_HIGH), 99, "THRESH_HIGH after an APB reset in mid-access");
+    foreach (first_after_reset[p]) begin
+      int waited = 0;
+      while (scoreboard.ports[p].last_delivered_seq <= first_after_reset[p].seq && waited < 4000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited == 4000) fail($sformatf("port %0d delivered no frame that started after its receive reset", p));
+    end
 
     // Core reset of one cycle in mid-traffic with an APB write under way, a start of frame on every
     // port and an APB access in the first cycle after the reset ends
