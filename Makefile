@@ -7,10 +7,11 @@ LINT_DIR := build/lint
 include flow/ibuf_port.mk
 include flow/ibuf_top.mk
 include flow/checks.mk
+include flow/ci.mk
 
 .PHONY: ci lint lock
 
-ci: lock lint
+ci: lock lint function port-ci top-early
 
 lock:
 	signoff lock

@@ -60,14 +60,25 @@ module ibuf_bank
   end
 
   // ASSERTIONS
+  // The checks start once a reset has acted, because registers power up at random in gate-level runs.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A new word is offered only once the last one has been written, and a written word is never written again.
-  a_write_not_lost: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_not_lost: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     ($past(rst_n) && (write_req != $past(write_req))) |-> (write_ack == $past(write_req)));
 
-  a_write_once: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_once: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     write_now |=> (write_ack == $past(write_req)) && (write_ack != $past(write_ack)));
 
-  a_write_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_held: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     ($past(write_pending) && (write_req == $past(write_req))) |-> (write_row == $past(write_row)));
 
 endmodule

@@ -574,24 +574,35 @@ module ibuf_packer
   assign slot_bytes = meta[2].bytes;
 
   // ASSERTIONS
-  a_pop_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start once a reset has acted, because registers power up at random in gate-level runs.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_pop_spacing: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (grant_queue & (popped[0] | popped[1] | popped[2])) == '0);
 
-  a_charge_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  a_charge_alone: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(replenish && (popped[0] != '0)));
 
-  a_frame_length: assert property (@(posedge clk) disable iff (!rst_n)
+  a_frame_length: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     pick |-> picked_length >= LEN_BITS'(MIN_FRAME_BYTES));
 
-  a_credit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     issued |-> credit != '0);
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_deficit_check
-    a_deficit_floor: assert property (@(posedge clk) disable iff (!rst_n)
+    a_deficit_floor: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       $signed(deficit[q]) >= $signed(DEFICIT_FLOOR));
-    a_deficit_cap: assert property (@(posedge clk) disable iff (!rst_n)
+    a_deficit_cap: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       replenish |=> $signed(deficit[q]) <= $signed({2'b00, $past(quantum[q*QUANTUM_BITS +: QUANTUM_BITS])}));
-    a_deficit_rise: assert property (@(posedge clk) disable iff (!rst_n)
+    a_deficit_rise: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       ($past(rst_n) && $signed(deficit[q]) > $signed($past(deficit[q]))) |-> $past(replenish));
   end
 

@@ -73,7 +73,18 @@ module ibuf_slot_out
   end
 
   // ASSERTIONS
-  a_prefix: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start once a reset has acted, because registers power up at random in gate-level runs.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_prefix: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (lane_valid & (lane_valid + 1'b1)) == '0);
 
 endmodule

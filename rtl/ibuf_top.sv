@@ -888,6 +888,16 @@ module ibuf_top
   // ASSERTIONS
   // A frame popped at S0 shows its start of frame on the slot bus five cycles after the pick, one after the pop pulse.
   // A core reset inside that window discards the frame, so the check needs four cycles out of reset.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_b) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_latency_check
     logic [SLOT_SEGS-1:0] start_lanes;
     always_comb begin
@@ -896,7 +906,7 @@ module ibuf_top
                          && (slot_class[l] == q[0]);
       end
     end
-    a_pick_to_slot: assert property (@(posedge core_clock) disable iff (!core_reset_b)
+    a_pick_to_slot: assert property (@(posedge core_clock) disable iff (!core_reset_b || !checks_on)
       ($past(desc_pop[q], 4) && $past(core_reset_b, 1) && $past(core_reset_b, 2) && $past(core_reset_b, 3)
        && $past(core_reset_b, 4)) |-> (start_lanes != '0));
   end

@@ -1,5 +1,11 @@
 include = "signoff/ibuf_port.limits.toml"
 design = "designs/ibuf_port.json"
+patience = 2
+
+[files]
+synth = "build/ibuf_port/synth.v"
+odb = "build/ibuf_port/final.odb"
+gds = "build/ibuf_port/final.gds"
 
 [[mode]]
 name = "func"
@@ -50,12 +56,6 @@ input_pct = [10.0, 40.0]
 name = ["scan_out"]
 modes = ["func"]
 output_pct = [0.0, 40.0]
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rx_rst_n"]
-reason = "rx_rst_n is held inactive for the whole shift, and scan may stitch its synchronizer into a chain"
 
 [[crossing]]
 scheme = "reset"

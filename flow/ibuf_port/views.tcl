@@ -1,8 +1,9 @@
 set corner $::env(CORNER)
 set corners [list $corner]
 source $::env(SCRIPTS_DIR)/setup.tcl
-open_design $build_dir/placed.odb
-estimate_parasitics -placement
+source $::env(SCRIPTS_DIR)/timing.tcl
+source /opt/signoff/sdc.tcl
+open_tree_design $build_dir/final.odb $build_dir/final_$corner.spef
 
 # ABSTRACT
 # The top routes only M7 over the partition, so every layer the block uses is

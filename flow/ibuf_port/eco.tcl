@@ -1,0 +1,32 @@
+set corners {slow fast}
+source $::env(SCRIPTS_DIR)/setup.tcl
+source $::env(SCRIPTS_DIR)/timing.tcl
+source /opt/signoff/sdc.tcl
+
+open_tree_design $build_dir/routed.odb $build_dir/routed.spef
+report_stage eco_before
+
+# THRESHOLD SWAP
+# A register that launches a path under the margin takes the SLVT flavour of
+# its cell. The footprint is the same, so the wires stay as they are.
+set margin $::env(ECO_SETUP_MARGIN)
+set swapped {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -sort_by_slack] {
+  set start [get_property [get_property $path_end startpoint] full_name]
+  set inst [get_cells -of_objects [get_pins -quiet $start]]
+  if {$inst eq ""} {
+    continue
+  }
+  set cell [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t)_L$} $cell -> base]} {
+    continue
+  }
+  set name [get_full_name $inst]
+  if {$name ni $swapped} {
+    replace_cell $inst [lindex [get_lib_cells */${base}_SL] 0]
+    lappend swapped $name
+    utl::info FLW 960 "$name to ${base}_SL"
+  }
+}
+report_stage eco
+save_stage eco
