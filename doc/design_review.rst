@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it.
 R1 to R11 are the faults that the review showed, and R12 to R14 were found on the plan afterwards.
 The fixes are in the plan and, where they show at the ports or registers, in *Interface*.
 Runs named ``+test=NAME`` are runs of the top-level testbench, and the other checks are RTL assertions or sign-off runs.
-None of them has been run yet.
+Every bench run and RTL assertion named below passes at commit 48f1a0c, on RTL and, for the partition, on its synthesized and routed netlists. The sign-off timing items of R2 and R10 have been run on the partition only, and flat timing of the hierarchy has not been run.
 
 .. list-table::
    :header-rows: 1

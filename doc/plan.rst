@@ -117,6 +117,21 @@ outline                                      123.12 x 61.56 um, 7,579 um², 58.1
 ===========================================  ==================================================
 
 This is the estimate used until the first synthesis, which sets the outline from the synthesized area.
+
+The first synthesis replaced the estimate (run ``port-route-1``, ``DESC_DEPTH`` 16).
+The scan netlist has 3,513 um² of cells at the floorplan, far less than the planned 4,400 um², because the mean cell is smaller than assumed.
+The floorplan is sized at 56%, so that taps, port buffers and the ``scan_en`` tree bring placement to 58%.
+
+===========================================  ==================================================
+Quantity                                     Measured
+===========================================  ==================================================
+cells after synthesis                        22,295
+die                                          113.40 x 56.70 um (core 112.32 x 55.62 um)
+utilization after placement                  58.4%
+utilization after clock tree and routing     62.3% (clock buffers 231 um², 6% of cell area)
+===========================================  ==================================================
+
+The top keeps the planned 123.12 um slot for each partition and centres the smaller outline in it, so the band and SRAM columns do not move.
 The receive logic is placed along the outer edge where its pins are, and the core logic along the inner edge, so data crosses the partition once.
 The partition routes on M1 to M6, and its power pins are on M6.
 

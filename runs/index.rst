@@ -1,11 +1,24 @@
 Runs
 ====
 
-No synthesis, placement or sign-off run has been made yet.
+Each run is named in the table and, where it decided something, has a record of its own.
+Timing is at SS with 5% OCV and the specification's uncertainty, from the functional SDC.
+Figures before the clock tree use ideal clocks.
 
-========  =====  =====  ===  ====  ========  =========  ====
-Run       Stage  WNS    TNS  Hold  Overflow  DRC count  Area
-========  =====  =====  ===  ====  ========  =========  ====
-========  =====  =====  ===  ====  ========  =========  ====
+===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
+Run                  Commit      Stage        WNS, ps            TNS, ps   Hold, ps  Overflow   DRC count  Area, um2 (util.)
+===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
+port-synth-depth     991bd6f     synthesis    not timed          n/a       n/a       n/a        n/a        3,193 at depth 16
+port-place-1         da320e7     placement    +0.9               0         +40       not run    not run    4,034 (60.4%)
+top-place-1          0854897     placement    +57.8              0         +29.9     0 (trial)  not run    4,847 cells + taps
+port-route-1         48f1a0c     routed       +14.2 (sign-off)   0         +7.8      0          0          3,868 (62.3%)
+===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
+
+- ``port-synth-depth``: the partition at ``DESC_DEPTH`` 16, 32 and 48, see *Partition synthesis and descriptor queue depth*.
+- ``port-place-1``: the partition at ``DESC_DEPTH`` 32 with a 58% floorplan, through placement, repair and scan stitching. It placed at 60.4%, which led to the 56% floorplan of ``port-route-1``.
+- ``top-place-1``: the top with the partition views of ``port-place-1``, through placement and a trial global route. Top-internal paths only; paths into the partitions used views with ideal clocks.
+- ``port-route-1``: the partition from synthesis to the finished layout and its full sign-off, see *Partition to the finished layout*.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
+The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.
+The scan flush was seen to fail on netlist copies with one scan input cut, one flop moved to the other clock tree, and one scan enable tied low.

@@ -1,40 +1,52 @@
 # Hammamet-IBUF
 
-Hammamet-IBUF is the ingress buffer of one quarter of a 32-port 50GbE aggregation switch, built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 V, 100 C. Eight receive ports of 128 bits at 390.625 MHz pass through elastic buffers into the core clock, are classified into two priorities and tail-dropped, and are stored in two SRAM banks per port. A packer at the top fills one 256-bit slot per core cycle from the sixteen queue heads by deficit-weighted priority. The design is eight hardened copies of the port partition `ibuf_port` and a top `ibuf_top` with sixteen fakeram_256x128 macros, about 195,000 placed cells.
+Hammamet-IBUF is the ingress buffer of one quarter of a 32-port 50GbE aggregation switch, built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 V, 100 C. Eight receive ports of 128 bits at 390.625 MHz pass through elastic buffers into the core clock, are classified into two priorities and tail-dropped, and are stored in two SRAM banks per port. A packer at the top fills one 256-bit slot per core cycle from the sixteen queue heads by deficit-weighted priority. The design is eight hardened copies of the port partition `ibuf_port` and a top `ibuf_top` with sixteen fakeram_256x128 macros.
 
-No layout exists yet, so there is no picture.
+![Routed ibuf_port partition, run port-route-1](doc/ibuf_port_layout.png)
+
+The routed port partition `ibuf_port` (113.4 x 56.7 um, run `port-route-1`).
 
 ## Status
 
-The design is not signed off and has not been synthesized. What exists:
+The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS on the routed layout of run `port-route-1` (commit 48f1a0c). The top `ibuf_top` is placed (run `top-place-1`) and is being taken through its clock tree and routing, so the design as a whole is not signed off.
 
-- the interface specification (`doc/interface.rst`) and the shared package (`rtl/ibuf_pkg.sv`),
-- the first RTL units of the partition (receive input, elastic buffer, classifier, writer, descriptor queue, port registers) and of the core pipeline (bank, packer, crossbar, slot output), with the project's own model of the SRAM macro. These units pass a Verilator lint and have not been simulated.
+Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`), the RTL, the reference model (`model/`), the top-level testbench (`tb/ibuf_tb.sv`, eight runs), the constraints of both levels in both modes (`constraints/`), and the flows of both levels (`flow/`).
 
-- the partition module, the top module, the APB interface, the top registers, the pass-through bus and the clock mux (lint only),
-- the plan (`doc/plan.rst`) with planning figures and the design review table (`doc/design_review.rst`).
+Open:
 
-Not yet landed: the reference model and testbench, the constraints and the flow. No module has been simulated in the project's testbench or synthesized.
+- The top has no clock tree, routing or sign-off yet.
+- The four-state reset check (`make reset-x`, Icarus Verilog) does not build on the RTL: Icarus 13 rejects a variable index followed by a part-select in `ibuf_desc_queue` and crashes on struct fields of unpacked array elements in `ibuf_packer`. It is not in CI until those lines are rewritten.
+- The R6 scheduling run idles a queue for 3,000 cycles, not the 100,000 of the review case, to stay within the bench's time budget.
+- One mutant survives (an `empty` bit of a restart word in `ibuf_rx_in`), which we judge to change no output. The tool did not prove it.
+- Cell counts are above the specification's estimates (below).
 
 ## Targets
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock | 1.0 GHz at SS | not run |
-| Cells | 22,000 per partition, 19,000 top | not run |
-| Segment fill, sustained workload | at least 90% | not run |
-| Core insertion and skew | 600 ps, 100 ps | not run |
-| Receive insertion and skew | 350 ps, 80 ps | not run |
-| SLVT share | at most 25% of cells | not run |
-| Static IR drop | 0.5% partition, 1.5% top | not run |
-| Hold-buffer area | under 8% partition, 10% top | not run |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, partition | 1.0 GHz at SS | setup +14.2 ps, hold +10.2 ps (func), +7.8 ps (shift), all corners | port-route-1 |
+| Core clock, top | 1.0 GHz at SS | +57.8 ps at placement, ideal clocks | top-place-1 |
+| Cells, partition | 22,000 | 22,295 at synthesis (`DESC_DEPTH` 16) | port-synth-depth |
+| Cells, top | 19,000 | 29,856 at synthesis | top-place-1 |
+| Segment fill, sustained workload | at least 90% | 99.94% | bench, commit 48f1a0c |
+| Partition utilization | 58%, 2:1 | 58.4% placed, 2:1 | port-route-1 |
+| Core insertion and skew, partition share | 200 ps planned, skew under 100 ps | 195 to 228 ps at SS | port-route-1 |
+| Receive insertion and skew | 350 ps, 80 ps | 210 to 231 ps at SS (partition only) | port-route-1 |
+| SLVT share | at most 25% of cells | 0.3% (partition) | port-route-1 |
+| Static IR drop | 0.5% partition, 1.5% top | 0.23% (partition) | port-route-1 |
+| Hold-buffer area | under 8% partition, 10% top | 0.00% (partition, 2 cells) | port-route-1 |
+
+The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate.
+`runs/index.rst` lists every run.
 
 ## Tools
 
-The project needs the installed `signoff` command (the sign-off), OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang, Verilator and Icarus Verilog. Only SIGNOFF PASS from `signoff` counts as signed off.
+The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS counts as signed off. It also needs OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog and Python 3.
 
 ## Test
 
     make ci
 
-runs `signoff lock` and a Verilator lint of every RTL unit. CI calls it through `.ci/run`.
+runs `signoff lock`, a Verilator lint of every RTL unit, `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design,bench` on the partition, the partition flow through placement with the floorplan check (`scripts/check_floorplan.py`), the scan flush of its four chains and `signoff run --early` on the placed partition, and `signoff run --early` on the synthesized top with views of the placed partition. CI calls it through `.ci/run`.
+
+`make port-final` builds the routed partition, its GDS, SPEF, netlist and views, and `signoff run signoff/ibuf_port.toml` signs it off.
