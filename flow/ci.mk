@@ -9,8 +9,8 @@ CI_THREADS := 4
 .PHONY: function port-ci top-early
 
 function:
-	signoff run signoff/ibuf_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_OUT)/top_function
-	signoff run signoff/ibuf_port.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/port_function
+	signoff run signoff/ibuf_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_OUT)/top_function
+	signoff run signoff/ibuf_port.toml --only lock,design,bench,coverage -j $(CI_THREADS) --out $(CI_OUT)/port_function
 
 port-ci: port-place port-check scan-flush-port
 	signoff run signoff/ibuf_port.toml --early $(PORT_BUILD)/placed.odb --out $(CI_OUT)/port_early

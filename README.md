@@ -47,6 +47,6 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make ci
 
-runs `signoff lock`, a Verilator lint of every RTL unit, `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design,bench` on the partition, the partition flow through placement with the floorplan check (`scripts/check_floorplan.py`), the scan flush of its four chains and `signoff run --early` on the placed partition, and `signoff run --early` on the synthesized top with views of the placed partition. CI calls it through `.ci/run`.
+runs `signoff lock`, a Verilator lint of every RTL unit, `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench,coverage` on the partition, the partition flow through placement with the floorplan check (`scripts/check_floorplan.py`), the scan flush of its four chains and `signoff run --early` on the placed partition, and `signoff run --early` on the synthesized top with views of the placed partition. CI calls it through `.ci/run`.
 
 `make port-final` builds the routed partition, its GDS, SPEF, netlist and views, and `signoff run signoff/ibuf_port.toml` signs it off.
