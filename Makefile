@@ -8,6 +8,7 @@ include flow/ibuf_port.mk
 include flow/ibuf_top.mk
 include flow/checks.mk
 include flow/ci.mk
+include flow/targets.mk
 
 .PHONY: ci lint lock
 

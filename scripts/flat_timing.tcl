@@ -1,0 +1,106 @@
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set port_dir $::env(PORT_DIR)
+set report_dir $::env(REPORT_DIR)
+set sdc $::env(CONSTRAINTS)/ibuf_top.$mode.sdc
+set label "$mode $corner"
+set failures 0
+
+proc judge {passed item text} {
+  global failures label
+  if {!$passed} {
+    incr failures
+  }
+  puts "[expr {$passed ? "PASS" : "FAIL"}] flat $item $label: $text"
+}
+
+# INPUTS
+set missing {}
+foreach input [list $port_dir/final.v $port_dir/final_$corner.spef $::env(TOP_NETLIST) $::env(TOP_SPEF) $sdc] {
+  if {![file isfile $input]} {
+    lappend missing $input
+  }
+}
+if {[llength $missing]} {
+  judge 0 inputs "missing [join $missing {, }]"
+  exit 1
+}
+
+# DESIGN
+# One corner a session, because with several loaded a generated clock's latency
+# mixes them. Each partition is its own netlist under its instance, with its own
+# parasitics.
+if {[catch {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  foreach vt {L SL} {
+    foreach lib [list \
+        asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib] {
+      read_liberty $lib_dir/$lib
+    }
+  }
+  # The SRAM has a typical view only, so every corner reads it.
+  read_liberty $lib_dir/fakeram_256x128.lib
+  read_verilog $port_dir/final.v
+  read_verilog $::env(TOP_NETLIST)
+  link_design ibuf_top
+  read_spef $::env(TOP_SPEF)
+  foreach index {0 1 2 3 4 5 6 7} {
+    read_spef -path u_port$index $port_dir/final_$corner.spef
+  }
+  set clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+} message]} {
+  judge 0 design "cannot be read: $message"
+  exit 1
+}
+
+# PARASITICS
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+file mkdir $report_dir
+set unannotated_report $report_dir/${mode}_${corner}_parasitics.rpt
+set channel [open $unannotated_report w]
+puts $channel $annotation
+close $channel
+# The tree's dummy loads drive no net and count as unannotated, so a driver
+# without a net is left out. A name that can't be looked up still counts.
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  judge 0 parasitics "annotation report cannot be read"
+} else {
+  set unannotated {}
+  foreach line [split $annotation "\n"] {
+    # Drivers are indented by one space, their missing loads by two.
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && ![llength [get_nets -quiet -of_objects $pin]]} {
+      continue
+    }
+    lappend unannotated $name
+  }
+  set count [llength $unannotated]
+  judge [expr {$count == 0}] parasitics [expr {$count ?
+    "$count drivers of nets not or partly annotated ([join [lrange $unannotated 0 2] {, }] ...), listed in $unannotated_report" :
+    "every driven net annotated"}]
+}
+
+# SLACK AND WORST PATHS
+foreach {side check} {max setup min hold} {
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set paths $report_dir/${mode}_${corner}_$check.rpt
+  report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 > $paths
+  if {![string is double -strict $slack] || $slack > 1e20} {
+    judge 0 $check "no constrained path"
+  } else {
+    judge [expr {$slack >= 0}] $check [format "worst slack %.1f ps, worst paths in %s" $slack $paths]
+  }
+}
+exit [expr {$failures ? 1 : 0}]
