@@ -15,18 +15,36 @@ top-route-check: $(TOP_BUILD)/route_check.log
 top-force:
 
 # PARTITION VIEWS AND CONSTRAINTS
-# The stand-ins are used until the placed partition views and the functional
-# SDC exist. Either can be named on the command line.
+# The partition's views and the functional SDC are required. A missing one
+# stops the flow. Stand-ins are used only when named on the command line
+# (TOP_PORT_VIEWS=placeholder, TOP_SDC=placeholder), for trials before the
+# partition exists.
 TOP_PLACEHOLDER := $(TOP_BUILD)/placeholder
 TOP_REAL_VIEWS := build/ibuf_port/views
 TOP_VIEW_NAMES := ibuf_port.lef ibuf_port_slow.lib ibuf_port_fast.lib
-TOP_PORT_VIEWS ?= $(if $(filter 3,$(words $(wildcard $(addprefix $(TOP_REAL_VIEWS)/,$(TOP_VIEW_NAMES))))),$(TOP_REAL_VIEWS),$(TOP_PLACEHOLDER))
-TOP_SDC ?= $(or $(wildcard constraints/ibuf_top.func.sdc),$(TOP_PLACEHOLDER)/ibuf_top.func.sdc)
-TOP_VIEWS := $(addprefix $(TOP_PORT_VIEWS)/,$(TOP_VIEW_NAMES))
+TOP_PORT_VIEWS ?= $(TOP_REAL_VIEWS)
+TOP_SDC ?= constraints/ibuf_top.func.sdc
+override TOP_PORT_VIEWS := $(if $(filter placeholder,$(TOP_PORT_VIEWS)),$(TOP_PLACEHOLDER),$(TOP_PORT_VIEWS))
+override TOP_SDC := $(if $(filter placeholder,$(TOP_SDC)),$(TOP_PLACEHOLDER)/ibuf_top.func.sdc,$(TOP_SDC))
+TOP_SHIFT_SDC := constraints/ibuf_top.shift.sdc
+
+# The typical view is digested once it exists. Power and the typical corner
+# of sign-off read it, the flow does not.
+TOP_VIEWS = $(addprefix $(TOP_PORT_VIEWS)/,$(TOP_VIEW_NAMES)) $(wildcard $(TOP_PORT_VIEWS)/ibuf_port_typical.lib)
 
 # Only the stand-ins are made here. Real views and constraints are other
 # flows' outputs, so they enter the signatures but are never prerequisites.
-TOP_MADE_HERE := $(filter $(TOP_PLACEHOLDER)/%,$(TOP_VIEWS) $(TOP_SDC))
+TOP_MADE_HERE := $(filter $(TOP_PLACEHOLDER)/%,$(addprefix $(TOP_PORT_VIEWS)/,$(TOP_VIEW_NAMES)) $(TOP_SDC))
+
+define top_require
+	@for file in $(addprefix $(TOP_PORT_VIEWS)/,$(TOP_VIEW_NAMES)) $(TOP_SDC); do \
+	  if [ ! -s $$file ]; then \
+	    echo "ibuf_top: $$file is missing. Build the partition views and the constraints first," >&2; \
+	    echo "ibuf_top: or name the stand-ins with TOP_PORT_VIEWS=placeholder TOP_SDC=placeholder." >&2; \
+	    exit 1; \
+	  fi; \
+	done
+endef
 
 top-placeholder: $(TOP_PLACEHOLDER)/ibuf_port.lef
 
@@ -59,12 +77,14 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sig | $(TOP_MADE_HERE)
 # Each stage runs when the digest of its inputs changes. The environment
 # names the stage's inputs for the shared setup script.
 TOP_OPENROAD = DESIGN=ibuf_top THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
-  SDC_FILE=$(TOP_SDC) PORT_VIEWS=$(TOP_PORT_VIEWS) TOP_FLOW=$(TOP_FLOW) \
-  openroad -exit -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/$(1).log $(TOP_FLOW)/$(1).tcl
+  SDC_FILE=$(TOP_SDC) TOP_SDC_FILE=$(TOP_SDC) PORT_VIEWS=$(TOP_PORT_VIEWS) TOP_FLOW=$(TOP_FLOW) $(2) \
+  openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/$(1).tcl \
+  > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 TOP_COMMON := flow/scripts/setup.tcl $(TOP_VIEWS) $(TOP_SDC)
 TOP_SETTINGS = $(TOP_PORT_VIEWS) $(TOP_SDC) $(TOP_THREADS)
 
 $(TOP_BUILD)/floorplan.sig: $(TOP_BUILD)/synth.v $(TOP_MADE_HERE) top-force
+	$(top_require)
 	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/synth.v $(TOP_COMMON) \
 	  $(TOP_FLOW)/floorplan.tcl flow/scripts/pins.tcl
 
@@ -73,6 +93,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sig
 	$(call TOP_OPENROAD,floorplan)
 
 $(TOP_BUILD)/pdn.sig: $(TOP_BUILD)/floorplan.odb top-force
+	$(top_require)
 	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/floorplan.odb $(TOP_COMMON) \
 	  $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/supply_check.tcl
 
@@ -80,8 +101,9 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sig
 	$(call TOP_OPENROAD,pdn)
 
 $(TOP_BUILD)/placed.sig: $(TOP_BUILD)/pdn.odb top-force
+	$(top_require)
 	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/pdn.odb $(TOP_COMMON) \
-	  $(TOP_FLOW)/place.tcl $(TOP_FLOW)/place_report.tcl $(TOP_FLOW)/picture.py
+	  $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/place_report.tcl $(TOP_FLOW)/picture.py
 
 # The reports and the picture come with the stage, after its database.
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.sig
@@ -93,3 +115,88 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.sig
 $(TOP_BUILD)/route_check.log: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/route_check.tcl
 	$(call TOP_OPENROAD,route_check)
 	cp $(TOP_BUILD)/logs/route_check.log $@
+
+# CLOCK TREES, SCAN ORDER AND REPAIR
+# The trees and the new chain order are saved by one session, and the repair
+# reads them in a second, so the timer starts from an unedited netlist.
+TOP_TREE_SCRIPTS := $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/scan.tcl
+
+$(TOP_BUILD)/cts.sig: $(TOP_BUILD)/placed.odb top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/placed.odb $(TOP_COMMON) \
+	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_TREE_SCRIPTS)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sig
+	$(call TOP_OPENROAD,cts)
+	$(call TOP_OPENROAD,cts_repair)
+	head -24 $(TOP_BUILD)/reports/cts.rpt
+
+# GLOBAL ROUTE AND REPAIR
+$(TOP_BUILD)/groute.sig: $(TOP_BUILD)/cts.odb top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/cts.odb $(TOP_COMMON) \
+	  $(TOP_FLOW)/groute.tcl $(TOP_TREE_SCRIPTS)
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.sig
+	$(call TOP_OPENROAD,groute)
+	head -24 $(TOP_BUILD)/reports/groute.rpt
+
+# DETAILED ROUTE
+$(TOP_BUILD)/routed.sig: $(TOP_BUILD)/groute.odb top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/groute.odb $(TOP_COMMON) $(TOP_FLOW)/route.tcl
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sig
+	$(call TOP_OPENROAD,route)
+	grep -E 'DRT-0199|DRT-0198' $(TOP_BUILD)/logs/route.log | tail -2
+
+# FILL, OUTPUTS AND PARASITICS
+TOP_CORNERS := slow typical fast
+TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
+  $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
+
+$(TOP_BUILD)/final.sig: $(TOP_BUILD)/routed.odb top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/routed.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
+
+$(TOP_FINAL) &: $(TOP_BUILD)/final.sig
+	$(call TOP_OPENROAD,final)
+
+# GDS
+# The LEF paths in the technology file count from the DEF's folder, so it is
+# written for this build folder; without them the GDS loses its vias. Pins go
+# to datatype 251, which the platform's layer table gives them. The partition's
+# GDS is its own flow's output, and a missing one stops the stream.
+TOP_PORT_GDS ?= build/ibuf_port/final.gds
+TOP_GDS_CELLS := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(TOP_PLATFORM)/gds/fakeram_256x128.gds
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(TOP_PLATFORM)/lef/fakeram_256x128.lef
+
+$(TOP_BUILD)/gds.sig: $(TOP_BUILD)/final.def top-force
+	@test -s $(TOP_PORT_GDS) || { echo "ibuf_top: partition layout $(TOP_PORT_GDS) is missing" >&2; exit 1; }
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/final.def $(TOP_PORT_GDS) \
+	  $(TOP_PORT_VIEWS)/ibuf_port.lef
+
+$(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/gds.sig
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(TOP_BUILD) \
+	  --lef-files $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS) $(abspath $(TOP_PORT_VIEWS))/ibuf_port.lef
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/klayout.lyt $(TOP_BUILD)/gds.sig
+	klayout -zz -rd design_name=ibuf_top -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd 'in_files=$(TOP_GDS_CELLS) $(TOP_PORT_GDS)' -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	grep -E 'WARN' $(TOP_BUILD)/logs/gds.log | head -5 || true
+	! grep -q ERROR $(TOP_BUILD)/logs/gds.log
+
+# PICTURE
+$(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(call TOP_OPENROAD,picture)
+
+.PHONY: top-cts top-groute top-route top-final
+top-cts: $(TOP_BUILD)/cts.odb
+top-groute: $(TOP_BUILD)/groute.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-final: $(TOP_FINAL) $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png

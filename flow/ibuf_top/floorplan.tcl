@@ -5,6 +5,67 @@ open_design $build_dir/synth.v
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# SCAN FLOPS
+# scan_replace crashes on this kit, so every flop is replaced by its SDFH twin
+# under the same name. Both have D, CLK and QN, and SDFH adds SI and SE. The
+# chains are stitched after global placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} $master -> drive vt]} {
+    continue
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach pin {D CLK QN} {
+    lappend connections $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  foreach {pin net} $connections {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+    utl::error FLW 13 "[$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+  }
+}
+utl::info FLW 14 "$swapped flops swapped to scan flops"
+
+# SCAN OUTPUT TIES
+# The RTL ties the top chains' outputs low. Each gets a fresh net, and the tie
+# cell goes once nothing else reads it.
+foreach chain {32 33 34 35 36} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set tie [$bterm getNet]
+  $bterm disconnect
+  $tie rename "scan_out_tie_$chain"
+  $bterm connect [odb::dbNet_create $block "scan_out\[$chain\]"]
+  if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      if {$driver ne "NULL"} {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $tie
+    }
+  }
+}
+
 # DIE AND ROWS
 # The die is fixed by the partition outline, channels and band (see the plan's
 # die derivation), so it does not move when the partition is resized.

@@ -1,6 +1,12 @@
 source flow/scripts/setup.tcl
+source $::env(TOP_FLOW)/scan.tcl
 open_design $build_dir/pdn.odb
 set block [ord::get_db_block]
+
+# The functional SDC holds scan_en at 0, which hides its net from repair. The
+# flow leaves it free, so that the net gets a buffer tree and the chains get
+# hold repair.
+unset_case_analysis [get_ports scan_en]
 set reports $build_dir/reports
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -63,13 +69,43 @@ fence slot_out "u_slot_out/*" [list \
 # The band is routing-bound at about a tenth of its area in cells, so the
 # target density is kept low to spread the logic over the strips.
 global_placement -timing_driven -density 0.45
+
+# SCAN CHAINS
+# Each tree's flops are chained by place for now, in columns from the west
+# pins to the east pins. The clock tree stage orders them again by the tree.
+stitch_top_chains place_order
+
 estimate_parasitics -placement
 report_worst_slack -max > $reports/place_global.rpt
 
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_utilization 60
-detailed_placement
+
+# Repair buffers join no group. One that repair put inside a fence (on a scan
+# or port wire) could not legalize there, so it joins that fence's group.
+set adopted 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach group [$block getGroups] {
+    foreach boundary [[$group getRegion] getBoundaries] {
+      if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+          && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+    if {[$inst getGroup] ne "NULL"} {
+      break
+    }
+  }
+}
+utl::info FLW 15 "$adopted cells inside a fence joined its group"
+detailed_placement -max_displacement {40 40}
 
 # Each fenced cell must lie inside its fence. The fences are then removed,
 # because check_placement stops with a vector range error on a database that

@@ -1,0 +1,31 @@
+set corners {slow fast}
+source flow/scripts/setup.tcl
+source $::env(TOP_FLOW)/stage.tcl
+open_tree_design $build_dir/cts.odb placement
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage groute_first
+
+# REPAIR
+# Wires on real layers move the slack by a few picoseconds, so setup and hold
+# are repaired once more, and the moved cells are routed again.
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 10
+if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10} message]} {
+  utl::warn FLW 602 "hold repair stopped: $message"
+}
+global_route -start_incremental
+detailed_placement -max_displacement {40 40}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage groute
+save_stage groute

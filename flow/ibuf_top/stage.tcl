@@ -1,0 +1,193 @@
+source /opt/signoff/sdc.tcl
+
+# A database with a built tree. The SDC is read again once the latencies can
+# be estimated, because the port budgets count from the mean arrival. SLVT
+# cells are left free for repair from here on.
+proc open_tree_design {input parasitics} {
+  read_db $input
+  set_parasitics
+  switch $parasitics {
+    placement {estimate_parasitics -placement}
+    global {estimate_parasitics -global_routing}
+    default {
+      foreach corner $::corners {
+        read_spef -corner $corner [string map [list CORNER $corner] $parasitics]
+      }
+    }
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_dont_use $::dont_use
+
+  # The MAC inputs' 80 ps of least delay counts from the receive clock at its
+  # port, since the top holds no receive register, while the partitions'
+  # registers sit about 250 ps (slow) down their trees. Buffering that
+  # difference on 1,080 inputs would take more than the top's whole
+  # hold-buffer share, so repair leaves the hold of these inputs alone, in the
+  # flow only. The sign-off constraints keep the check.
+  set_false_path -hold -from [get_ports {rx*_data[*] rx*_valid rx*_sop rx*_eop rx*_empty[*] rx*_error}]
+}
+
+# Internal insertion of a partition clock pin at one corner, {least most} in
+# ps, as its timing view gives it
+proc partition_insertion {corner clock_pin} {
+  set channel [open $::env(PORT_VIEWS)/ibuf_port_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$clock_pin\")" $text]
+  if {$start < 0} {
+    utl::error FLW 201 "no pin $clock_pin in the $corner view"
+  }
+  set found {}
+  foreach kind {min max} {
+    if {![regexp -start $start "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+        $text -> value]} {
+      utl::error FLW 202 "no ${kind}_clock_tree_path on $clock_pin in the $corner view"
+    }
+    lappend found $value
+  }
+  return $found
+}
+
+# Arrival of the rising clock edge at a pin, in ps, at one corner: the mean
+# of early and late
+proc pin_arrival {pin_name clock corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+proc partition_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "ibuf_port"} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort $names]
+}
+
+# Figures of every tree at every corner, in ps: the top's own registers, and
+# each partition's registers as its pin arrival plus its view's insertion
+proc report_insertion {} {
+  set lines {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [::clock_arrival::measure $name] name pins means
+    foreach corner $::corners {
+      set low 1e9
+      set high -1e9
+      set mean ""
+      if {[dict exists $means $corner]} {
+        set mean [expr {[dict get $means $corner] * 1e12}]
+        dict for {pin corners} $pins {
+          if {[dict exists $corners $corner]} {
+            set time [expr {[dict get $corners $corner] * 1e12}]
+            set low [expr {min($low, $time)}]
+            set high [expr {max($high, $time)}]
+          }
+        }
+        lappend lines [format "clock %-8s %-5s top registers %5d  min %6.1f mean %6.1f max %6.1f ps" \
+          $name $corner [dict size $pins] $low $mean $high]
+      }
+      if {$name eq "core_clk"} {
+        set clock_pin core_clk
+      } elseif {[regexp {^rx(\d)_clk$} $name -> port]} {
+        set clock_pin rx_clk
+      } else {
+        continue
+      }
+      lassign [partition_insertion $corner $clock_pin] inside_low inside_high
+      set all_low $low
+      set all_high $high
+      foreach partition [partition_names] {
+        if {$clock_pin eq "rx_clk" && $partition ne "u_port$port"} {
+          continue
+        }
+        set arrival [pin_arrival $partition/$clock_pin $name $corner]
+        if {$arrival eq ""} {
+          continue
+        }
+        lappend lines [format "clock %-8s %-5s %s pin %6.1f, its registers %6.1f to %6.1f ps" \
+          $name $corner $partition $arrival [expr {$arrival + $inside_low}] [expr {$arrival + $inside_high}]]
+        set all_low [expr {min($all_low, $arrival + $inside_low)}]
+        set all_high [expr {max($all_high, $arrival + $inside_high)}]
+      }
+      lappend lines [format "clock %-8s %-5s all registers %6.1f to %6.1f ps, skew %5.1f ps" \
+        $name $corner $all_low $all_high [expr {$all_high - $all_low}]]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      set pin [$inst getName]/clk
+      foreach corner $::corners {
+        set arrival [pin_arrival $pin core_clk $corner]
+        if {$arrival ne ""} {
+          lappend lines [format "sram %-32s %-5s clock %6.1f ps" [$inst getName] $corner $arrival]
+        }
+      }
+    }
+  }
+  puts [join $lines "\n"]
+}
+
+# Hold buffers by their instance names, against the cell area without taps
+# and fill, in um2
+proc hold_buffer_area {} {
+  set block [ord::get_db_block]
+  set count 0
+  set area 0
+  set total 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set size [expr {[$master getWidth] * [$master getHeight]}]
+    set total [expr {$total + $size}]
+    if {[string match hold* [$inst getName]]} {
+      incr count
+      set area [expr {$area + $size}]
+    }
+  }
+  set scale [expr {pow([$block getDbUnitsPerMicron], 2)}]
+  return [list $count [expr {$area / $scale}] [expr {$total / $scale}]]
+}
+
+proc report_line {report text} {
+  puts $text
+  set channel [open $report a]
+  puts $channel $text
+  close $channel
+}
+
+# Slack, trees, hold buffers and design rules of a stage, to the log and a
+# report file
+proc report_stage {name} {
+  global build_dir
+  file mkdir $build_dir/reports
+  set report $build_dir/reports/$name.rpt
+  file delete $report
+  foreach corner $::corners {
+    foreach side {max min} {
+      set slack [sta::time_sta_ui [sta::worst_slack_scene $corner $side]]
+      report_line $report [format "%s %s worst slack %.1f ps" $corner $side $slack]
+    }
+  }
+  tee -file $report -append {report_tns -digits 1}
+  tee -file $report -append report_insertion
+  lassign [hold_buffer_area] count area total
+  report_line $report [format "hold buffers %d, %.1f um2 of %.1f um2 cell area (%.2f%%)" \
+    $count $area $total [expr {100 * $area / $total}]]
+  tee -file $report -append {report_design_area}
+  tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $build_dir/reports/${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $build_dir/reports/${name}_hold.rpt
+}

@@ -8,13 +8,14 @@ The routed port partition `ibuf_port` (113.4 x 56.7 um, run `port-route-1`).
 
 ## Status
 
-The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS on the routed layout of run `port-route-1` (commit 48f1a0c). The top `ibuf_top` is placed (run `top-place-1`) and is being taken through its clock tree and routing, so the design as a whole is not signed off.
+The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS on the routed layout of run `port-route-1` (commit 48f1a0c). The top `ibuf_top` has scan chains, clock trees and repair (run `top-cts-1`) but no routing or sign-off yet, so the design as a whole is not signed off.
 
 Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`), the RTL, the reference model (`model/`), the top-level testbench (`tb/ibuf_tb.sv`, eight runs), the constraints of both levels in both modes (`constraints/`), and the flows of both levels (`flow/`).
 
 Open:
 
-- The top has no clock tree, routing or sign-off yet.
+- The top has no routing or sign-off yet. Its first global route did not converge. At the clock tree, core insertion reaches 635 ps at SS with 122 ps of skew over the whole hierarchy, against 600 and 100 ps.
+- The top's channels between partitions are 21.72 um against 12 um, because the die keeps the planned 123.12 um slot for each 113.4 um partition.
 - The four-state reset check (`make reset-x`, Icarus Verilog) does not build on the RTL: Icarus 13 rejects a variable index followed by a part-select in `ibuf_desc_queue` and crashes on struct fields of unpacked array elements in `ibuf_packer`. It is not in CI until those lines are rewritten.
 - The R6 scheduling run idles a queue for 3,000 cycles, not the 100,000 of the review case, to stay within the bench's time budget.
 - One mutant survives (an `empty` bit of a restart word in `ibuf_rx_in`), which we judge to change no output. The tool did not prove it.
@@ -25,16 +26,16 @@ Open:
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | setup +14.2 ps, hold +10.2 ps (func), +7.8 ps (shift), all corners | port-route-1 |
-| Core clock, top | 1.0 GHz at SS | +57.8 ps at placement, ideal clocks | top-place-1 |
+| Core clock, top | 1.0 GHz at SS | setup +2.6 ps, hold +6.1 ps after the clock tree | top-cts-1 |
 | Cells, partition | 22,000 | 22,295 at synthesis (`DESC_DEPTH` 16) | port-synth-depth |
 | Cells, top | 19,000 | 29,856 at synthesis | top-place-1 |
 | Segment fill, sustained workload | at least 90% | 99.94% | bench, commit 48f1a0c |
 | Partition utilization | 58%, 2:1 | 58.4% placed, 2:1 | port-route-1 |
-| Core insertion and skew, partition share | 200 ps planned, skew under 100 ps | 195 to 228 ps at SS | port-route-1 |
+| Core insertion and skew | 600 ps, 100 ps | 513 to 635 ps at SS, skew 122 ps (whole hierarchy) | top-cts-1 |
 | Receive insertion and skew | 350 ps, 80 ps | 210 to 231 ps at SS (partition only) | port-route-1 |
 | SLVT share | at most 25% of cells | 0.3% (partition) | port-route-1 |
 | Static IR drop | 0.5% partition, 1.5% top | 0.23% (partition) | port-route-1 |
-| Hold-buffer area | under 8% partition, 10% top | 0.00% (partition, 2 cells) | port-route-1 |
+| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (2 cells), 0.57% top | port-route-1, top-cts-1 |
 
 The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate.
 `runs/index.rst` lists every run.
