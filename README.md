@@ -15,6 +15,8 @@ Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`do
 Open:
 
 - The top has no routing or sign-off yet. Its first global route did not converge. At the clock tree, core insertion reaches 635 ps at SS with 122 ps of skew over the whole hierarchy, against 600 and 100 ps.
+- Receive inputs at the top miss hold by up to 168 ps at SS in the flow's timing: the top has no receive register, so the 80 ps minimum input delay counts from the port while the partitions' receive registers sit about 250 ps down their trees. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check, so the top's sign-off will fail there until the reference of these inputs is settled.
+- At global route the top's core tree grows to 575 to 906 ps (the bank read-data clock gates land on the partitions' branch), so detailed routing was not started.
 - The top's channels between partitions are 21.72 um against 12 um, because the die keeps the planned 123.12 um slot for each 113.4 um partition.
 - The four-state reset check (`make reset-x`, Icarus Verilog) does not build on the RTL: Icarus 13 rejects a variable index followed by a part-select in `ibuf_desc_queue` and crashes on struct fields of unpacked array elements in `ibuf_packer`. It is not in CI until those lines are rewritten.
 - The R6 scheduling run idles a queue for 3,000 cycles, not the 100,000 of the review case, to stay within the bench's time budget.
