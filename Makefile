@@ -12,7 +12,7 @@ include flow/targets.mk
 
 .PHONY: ci lint lock
 
-ci: lock lint function port-ci top-early
+ci: lock lint function reset-x port-ci top-early
 
 lock:
 	signoff lock

@@ -120,9 +120,12 @@ module ibuf_desc_queue
   end
 
   // RELEASE
+  logic [ENTRY_BITS-1:0] free_entry;
   logic [LEN_BITS-1:0] free_len;
 
-  assign free_len = entries[free_index][LEN_BITS-1:0];
+  // The entry is read whole and then sliced, which every simulator accepts.
+  assign free_entry = entries[free_index];
+  assign free_len = free_entry[LEN_BITS-1:0];
   assign freed = done_q;
   assign freed_pairs = 6'((free_len + LEN_BITS'(31)) >> 5);
 

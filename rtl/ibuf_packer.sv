@@ -512,29 +512,49 @@ module ibuf_packer
   } slot_meta_t;
 
   slot_meta_t             meta_next;
-  slot_meta_t             meta [3];
+  // Three named stages rather than an unpacked array of structs, which Icarus does not elaborate.
+  slot_meta_t             meta_s0;
+  slot_meta_t             meta_s1;
+  slot_meta_t             meta_s2;
   logic [SLOT_SEGS-1:0]   lane_enable_next;
   logic [SLOT_SEGS*2-1:0] lane_index_next;
   logic                   lane_carry_next;
+  logic [SLOT_SEGS-1:0]   valid_next;
+  logic [SLOT_SEGS-1:0]   sop_next;
+  logic [SLOT_SEGS-1:0]   eop_next;
+  logic [SLOT_SEGS-1:0]   high_next;
+  logic [SLOT_SEGS*3-1:0] port_next;
 
   always_comb begin
     meta_next = '0;
     lane_enable_next = '0;
     lane_index_next = '0;
+    valid_next = '0;
+    sop_next = '0;
+    eop_next = '0;
+    high_next = '0;
+    port_next = '0;
     lane_carry_next = plan_issued && (plan_spill_count != '0) && plan_spill_lane[0];
     for (int l = 0; l < SLOT_SEGS; l++) begin
       logic from_spill;
       logic from_new;
       from_spill = plan_issued && (3'(l) < plan_spill_count);
       from_new = plan_issued && plan_new && (3'(l) >= plan_spill_count);
-      meta_next.valid[l] = from_spill || from_new;
-      meta_next.sop[l] = from_new && (3'(l) == plan_spill_count);
-      meta_next.eop[l] = from_spill && plan_spill_end && (3'(l) == plan_spill_count - 3'd1);
-      meta_next.high[l] = from_spill ? plan_spill_class : (from_new && plan_new_class);
-      meta_next.port[3*l +: 3] = from_spill ? plan_spill_port : (from_new ? plan_new_port : 3'd0);
+      valid_next[l] = from_spill || from_new;
+      sop_next[l] = from_new && (3'(l) == plan_spill_count);
+      eop_next[l] = from_spill && plan_spill_end && (3'(l) == plan_spill_count - 3'd1);
+      high_next[l] = from_spill ? plan_spill_class : (from_new && plan_new_class);
+      port_next[3*l +: 3] = from_spill ? plan_spill_port : (from_new ? plan_new_port : 3'd0);
       lane_index_next[2*l +: 2] = from_spill ? 2'(l) - plan_spill_lane : 2'(l) - plan_spill_count[1:0];
-      lane_enable_next[l] = meta_next.valid[l] && !(l == 0 && lane_carry_next);
+      lane_enable_next[l] = valid_next[l] && !(l == 0 && lane_carry_next);
     end
+    // Icarus does not take a variable bit- or part-select into a struct field, so the fields are
+    // built as vectors and copied in.
+    meta_next.valid = valid_next;
+    meta_next.sop = sop_next;
+    meta_next.eop = eop_next;
+    meta_next.high = high_next;
+    meta_next.port = port_next;
     if (plan_issued && plan_spill_end && (plan_spill_count != '0)) begin
       meta_next.bytes = (plan_spill_tail == '0) ? 4'd8 : {1'b0, plan_spill_tail};
     end
@@ -549,9 +569,9 @@ module ibuf_packer
       carry_load <= 1'b0;
       carry_port <= '0;
       carry_index <= '0;
-      meta[0] <= '0;
-      meta[1] <= '0;
-      meta[2] <= '0;
+      meta_s0 <= '0;
+      meta_s1 <= '0;
+      meta_s2 <= '0;
     end else begin
       lane_enable <= lane_enable_next;
       lane_port <= meta_next.port;
@@ -560,18 +580,18 @@ module ibuf_packer
       carry_load <= plan_carry;
       carry_port <= plan_new ? plan_new_port : plan_spill_port;
       carry_index <= plan_new ? 2'd0 - plan_spill_count[1:0] : 2'd0 - plan_spill_lane;
-      meta[0] <= meta_next;
-      meta[1] <= meta[0];
-      meta[2] <= meta[1];
+      meta_s0 <= meta_next;
+      meta_s1 <= meta_s0;
+      meta_s2 <= meta_s1;
     end
   end
 
-  assign slot_valid = meta[2].valid;
-  assign slot_sop = meta[2].sop;
-  assign slot_eop = meta[2].eop;
-  assign slot_class = meta[2].high;
-  assign slot_port = meta[2].port;
-  assign slot_bytes = meta[2].bytes;
+  assign slot_valid = meta_s2.valid;
+  assign slot_sop = meta_s2.sop;
+  assign slot_eop = meta_s2.eop;
+  assign slot_class = meta_s2.high;
+  assign slot_port = meta_s2.port;
+  assign slot_bytes = meta_s2.bytes;
 
   // ASSERTIONS
   // The checks start once a reset has acted, because registers power up at random in gate-level runs.

@@ -18,7 +18,6 @@ Open:
 - Receive inputs at the top miss hold by up to 168 ps at SS in the flow's timing: the top has no receive register, so the 80 ps minimum input delay counts from the port while the partitions' receive registers sit about 250 ps down their trees. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check, so the top's sign-off will fail there until the reference of these inputs is settled.
 - At global route the top's core tree grows to 575 to 906 ps (the bank read-data clock gates land on the partitions' branch), so detailed routing was not started.
 - The top's channels between partitions are 21.72 um against 12 um, because the die keeps the planned 123.12 um slot for each 113.4 um partition.
-- The four-state reset check (`make reset-x`, Icarus Verilog) does not build on the RTL: Icarus 13 rejects a variable index followed by a part-select in `ibuf_desc_queue` and crashes on struct fields of unpacked array elements in `ibuf_packer`. It is not in CI until those lines are rewritten.
 - The R6 scheduling run idles a queue for 3,000 cycles, not the 100,000 of the review case, to stay within the bench's time budget.
 - One mutant survives (an `empty` bit of a restart word in `ibuf_rx_in`), which we judge to change no output. The tool did not prove it.
 - Cell counts are above the specification's estimates (below).
@@ -50,6 +49,6 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
     make ci
 
-runs `signoff lock`, a Verilator lint of every RTL unit, `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench,coverage` on the partition, the partition flow through placement with the floorplan check (`scripts/check_floorplan.py`), the scan flush of its four chains and `signoff run --early` on the placed partition, and `signoff run --early` on the synthesized top with views of the placed partition. CI calls it through `.ci/run`.
+runs `signoff lock`, a Verilator lint of every RTL unit, the four-state reset check (`make reset-x`: Icarus Verilog, no slot, APB, chain or neighbor output unknown for 500 core cycles after reset; a copy of the packer without the reset of its last slot stage fails it), `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench,coverage` on the partition, the partition flow through placement with the floorplan check (`scripts/check_floorplan.py`), the scan flush of its four chains and `signoff run --early` on the placed partition, and `signoff run --early` on the synthesized top with views of the placed partition. CI calls it through `.ci/run`.
 
 `make port-final` builds the routed partition, its GDS, SPEF, netlist and views, and `signoff run signoff/ibuf_port.toml` signs it off.
