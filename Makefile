@@ -40,3 +40,25 @@ lint: $(LINT_DIR)/icg_stand_in.sv
 	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	    --top-module $$unit $(RTL_FILES) tb/fakeram_256x128.v $(LINT_DIR)/icg_stand_in.sv || exit 1; \
 	done
+
+# SIGN-OFF
+# Both levels are built to GDS, the partition is signed off ahead of the top,
+# and the own checks run on the final layouts. Every check runs even after an
+# earlier one fails, and the target fails at the end if any did.
+SIGNOFF_THREADS := 8
+
+.PHONY: signoff scan-flush-port-final
+
+scan-flush-port-final:
+	python3 scripts/scan_flush.py --db build/ibuf_port/final.odb --build build/checks/scan_flush_port_final
+
+signoff:
+	$(MAKE) port-final port-timing
+	$(MAKE) top-final
+	@status=0; \
+	signoff run signoff/ibuf_port.toml -j $(SIGNOFF_THREADS) --out build/ibuf_port/signoff || status=1; \
+	signoff run signoff/ibuf_top.toml -j $(SIGNOFF_THREADS) --out build/ibuf_top/signoff || status=1; \
+	for check in reset-x scan-flush-port-final scan-flush-top flat-timing targets-port targets-top; do \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -2,7 +2,7 @@ Integration
 ===========
 
 ``ibuf_top`` is the ingress buffer of eight 50GbE ports, and the switch carries four of them.
-It is a 548 x 260 um hard block in ASAP7 with one supply, routed on M1 to M7, with its power mesh on M8 and M9.
+It is a 501.66 x 260 um hard block in ASAP7 with one supply, routed on M1 to M7, with its power mesh on M8 and M9.
 The MAC receive ports enter on the north and south edges, the slot bus and ``nbr_out`` leave on the east edge, and ``nbr_in`` and APB enter on the west edge.
 Port behaviour and registers are specified in *Interface*, and floorplan, clocking and budgets in *Plan*.
 These notes list what the switch top must provide and what it receives.

@@ -131,7 +131,7 @@ utilization after placement                  58.4%
 utilization after clock tree and routing     62.3% (clock buffers 231 um², 6% of cell area)
 ===========================================  ==================================================
 
-The top keeps the planned 123.12 um slot for each partition and centres the smaller outline in it, so the band and SRAM columns do not move.
+The top die is derived from this outline (see Die below).
 The receive logic is placed along the outer edge where its pins are, and the core logic along the inner edge, so data crosses the partition once.
 The partition routes on M1 to M6, and its power pins are on M6.
 
@@ -143,35 +143,38 @@ The upper row is placed in R0.
 The lower row is placed in R180, which turns its inner edge to the band and also mirrors it in x.
 The mirror puts each lower partition's write pins over its own bank pair, which lies on the right half of the column (see below). With MX the 276 write nets of every lower partition would have to jog about 62 um across the strip.
 
+The planned die was 548 x 260 um, with a 123.12 um slot for each partition.
+The measured partition is 113.4 um wide, and centring it in the planned slot left 21.72 um channels against the 12 um limit.
+The die width therefore follows the measured outline: four partitions, three channels of 222 sites and an edge of 112 sites at the west and east, so every partition edge stays on the site grid.
+
 ==========================================  =========================================  ============
 Check                                       Sum                                        Result, um
 ==========================================  =========================================  ============
-width, 4 partitions, 3 channels, 2 edges    4 x 123.12 + 3 x 12 + 2 x 6                540.48
-height, 2 partitions, band, 2 edges         2 x 61.56 + (84 + 2 x 20) + 2 x 6          259.12
-die                                                                                    548 x 260
-largest partition that fits                 (548 - 36 - 12) / 4 = 125.0 wide           125.0 x 62.5
+width, 4 partitions, 3 channels, 2 edges    4 x 113.40 + 3 x 11.988 + 2 x 6.048         501.66
+height, 2 partitions, band, 2 edges         2 x 56.70 + 134.6 + 2 x 6                   260.00
+die                                                                                    501.66 x 260
 ==========================================  =========================================  ============
 
-We keep the die at 548 x 260 um so that the top floorplan does not move when synthesis resizes the partition.
-With the estimated outline the rows are centred, with 9.76 um between the outer partitions and the west and east die edges, 12 um channels, and 6 um at the north and south edges.
-The band then takes the remaining 124.88 um.
-A partition up to 125.0 x 62.5 um (4,531 um² of cells at 58%, 3% over the estimate) still fits with 12 um channels and 6 um edges. A larger one grows the die.
+The floorplan script computes the width from the partition's LEF, so a resized partition resizes the die with the same channels.
+The north and south edges keep 6 um. The band takes the remaining 134.6 um.
 
 Central band
 ~~~~~~~~~~~~
 
-The band height is the SRAM height plus a logic strip above and below it, 84 + 2 x 20.44 = 124.88 um.
-Under each partition pair stands one column of four SRAMs as two facing pairs, the pair of the upper partition's port on the left and the lower one's on the right.
+The band height is the SRAM height plus a logic strip above and below it, 84 + 2 x 25.3 = 134.6 um.
+The sixteen SRAMs stand in one row as eight facing pairs, with equal gaps between the pairs and at both ends of the core.
+Pair 2k holds port k's banks and pair 2k+1 port k+4's, so each column of two partitions has its four banks below it, the upper port's pair on the left and the lower one's on the right.
 In each pair bank 0 is placed MY and bank 1 R0, so their pins face a 25 um gap that holds ``ibuf_bank`` with its write select and read data registers.
 
 =======================================  =================================================
-Item, column k (k = 0 to 3)              x from the column's partition west edge, um
+Item                                     Value, um
 =======================================  =================================================
-partition ``u_port{k}`` and              0 to 123.12 (west edge at 9.76 + 135.12 k)
+partition ``u_port{k}`` and              west edge at 6.048 + 125.388 k, 113.4 wide
 ``u_port{k+4}``
-upper port, bank 0 (MY), gap, bank 1     1.56 to 18.28, 18.28 to 43.28, 43.28 to 60.00
-lower port, bank 0 (MY), gap, bank 1     63.12 to 79.84, 79.84 to 104.84, 104.84 to 121.56
-SRAM row, y                              88.00 to 172.00 (band 67.56 to 192.44)
+pair width                               16.72 + 25 + 16.72 = 58.44
+gap between pairs and at the core ends   (499.5 - 8 x 58.44) / 9 = 3.55
+pair p, west edge                        1.08 + 3.55 + 61.99 p (snapped to the site)
+SRAM row, y                              88.00 to 172.00 (band 62.70 to 197.30)
 =======================================  =================================================
 
 The packer sits at the band centre, the APB interface and register block at the west end, and the slot register and credit register at the east end.

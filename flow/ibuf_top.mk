@@ -117,17 +117,20 @@ $(TOP_BUILD)/route_check.log: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/route_check.tc
 	cp $(TOP_BUILD)/logs/route_check.log $@
 
 # CLOCK TREES, SCAN ORDER AND REPAIR
-# The trees and the new chain order are saved by one session, and the repair
-# reads them in a second, so the timer starts from an unedited netlist.
+# The first session builds the trees without the SRAMs and clock gates, the
+# second builds the gated trees, hangs the gates, SRAMs and partitions at
+# their arrivals and orders the chains, and the repair reads the result in a
+# third, so the timer starts from an unedited netlist.
 TOP_TREE_SCRIPTS := $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/scan.tcl
 
 $(TOP_BUILD)/cts.sig: $(TOP_BUILD)/placed.odb top-force
 	$(top_require)
 	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/placed.odb $(TOP_COMMON) \
-	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_TREE_SCRIPTS)
+	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_balance.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_TREE_SCRIPTS)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sig
 	$(call TOP_OPENROAD,cts)
+	$(call TOP_OPENROAD,cts_balance)
 	$(call TOP_OPENROAD,cts_repair)
 	head -24 $(TOP_BUILD)/reports/cts.rpt
 

@@ -30,28 +30,26 @@ lib = { slow = "$port_views/ibuf_port_slow.lib", typical = "$port_views/ibuf_por
 sources.VDD = [
   ["M9", 26.68, 30.0], ["M9", 76.68, 30.0], ["M9", 126.68, 30.0], ["M9", 176.68, 30.0], ["M9", 226.68, 30.0],
   ["M9", 276.68, 30.0], ["M9", 326.68, 30.0], ["M9", 376.68, 30.0], ["M9", 426.68, 30.0], ["M9", 476.68, 30.0],
-  ["M9", 526.68, 30.0], ["M9", 26.68, 80.0], ["M9", 76.68, 80.0], ["M9", 126.68, 80.0], ["M9", 176.68, 80.0],
-  ["M9", 226.68, 80.0], ["M9", 276.68, 80.0], ["M9", 326.68, 80.0], ["M9", 376.68, 80.0], ["M9", 426.68, 80.0],
-  ["M9", 476.68, 80.0], ["M9", 526.68, 80.0], ["M9", 26.68, 130.0], ["M9", 76.68, 130.0], ["M9", 126.68, 130.0],
-  ["M9", 176.68, 130.0], ["M9", 226.68, 130.0], ["M9", 276.68, 130.0], ["M9", 326.68, 130.0], ["M9", 376.68, 130.0],
-  ["M9", 426.68, 130.0], ["M9", 476.68, 130.0], ["M9", 526.68, 130.0], ["M9", 26.68, 180.0], ["M9", 76.68, 180.0],
-  ["M9", 126.68, 180.0], ["M9", 176.68, 180.0], ["M9", 226.68, 180.0], ["M9", 276.68, 180.0], ["M9", 326.68, 180.0],
-  ["M9", 376.68, 180.0], ["M9", 426.68, 180.0], ["M9", 476.68, 180.0], ["M9", 526.68, 180.0], ["M9", 26.68, 230.0],
-  ["M9", 76.68, 230.0], ["M9", 126.68, 230.0], ["M9", 176.68, 230.0], ["M9", 226.68, 230.0], ["M9", 276.68, 230.0],
-  ["M9", 326.68, 230.0], ["M9", 376.68, 230.0], ["M9", 426.68, 230.0], ["M9", 476.68, 230.0], ["M9", 526.68, 230.0],
+  ["M9", 26.68, 80.0], ["M9", 76.68, 80.0], ["M9", 126.68, 80.0], ["M9", 176.68, 80.0], ["M9", 226.68, 80.0],
+  ["M9", 276.68, 80.0], ["M9", 326.68, 80.0], ["M9", 376.68, 80.0], ["M9", 426.68, 80.0], ["M9", 476.68, 80.0],
+  ["M9", 26.68, 130.0], ["M9", 76.68, 130.0], ["M9", 126.68, 130.0], ["M9", 176.68, 130.0], ["M9", 226.68, 130.0],
+  ["M9", 276.68, 130.0], ["M9", 326.68, 130.0], ["M9", 376.68, 130.0], ["M9", 426.68, 130.0], ["M9", 476.68, 130.0],
+  ["M9", 26.68, 180.0], ["M9", 76.68, 180.0], ["M9", 126.68, 180.0], ["M9", 176.68, 180.0], ["M9", 226.68, 180.0],
+  ["M9", 276.68, 180.0], ["M9", 326.68, 180.0], ["M9", 376.68, 180.0], ["M9", 426.68, 180.0], ["M9", 476.68, 180.0],
+  ["M9", 26.68, 230.0], ["M9", 76.68, 230.0], ["M9", 126.68, 230.0], ["M9", 176.68, 230.0], ["M9", 226.68, 230.0],
+  ["M9", 276.68, 230.0], ["M9", 326.68, 230.0], ["M9", 376.68, 230.0], ["M9", 426.68, 230.0], ["M9", 476.68, 230.0],
 ]
 sources.VSS = [
   ["M9", 4.08, 55.0], ["M9", 54.08, 55.0], ["M9", 104.08, 55.0], ["M9", 154.08, 55.0], ["M9", 204.08, 55.0],
   ["M9", 254.08, 55.0], ["M9", 304.08, 55.0], ["M9", 354.08, 55.0], ["M9", 404.08, 55.0], ["M9", 454.08, 55.0],
-  ["M9", 504.08, 55.0], ["M9", 4.08, 105.0], ["M9", 54.08, 105.0], ["M9", 104.08, 105.0], ["M9", 154.08, 105.0],
-  ["M9", 204.08, 105.0], ["M9", 254.08, 105.0], ["M9", 304.08, 105.0], ["M9", 354.08, 105.0], ["M9", 404.08, 105.0],
-  ["M9", 454.08, 105.0], ["M9", 504.08, 105.0], ["M9", 4.08, 155.0], ["M9", 54.08, 155.0], ["M9", 104.08, 155.0],
-  ["M9", 154.08, 155.0], ["M9", 204.08, 155.0], ["M9", 254.08, 155.0], ["M9", 304.08, 155.0], ["M9", 354.08, 155.0],
-  ["M9", 404.08, 155.0], ["M9", 454.08, 155.0], ["M9", 504.08, 155.0], ["M9", 4.08, 205.0], ["M9", 54.08, 205.0],
-  ["M9", 104.08, 205.0], ["M9", 154.08, 205.0], ["M9", 204.08, 205.0], ["M9", 254.08, 205.0], ["M9", 304.08, 205.0],
-  ["M9", 354.08, 205.0], ["M9", 404.08, 205.0], ["M9", 454.08, 205.0], ["M9", 504.08, 205.0], ["M9", 4.08, 255.0],
-  ["M9", 54.08, 255.0], ["M9", 104.08, 255.0], ["M9", 154.08, 255.0], ["M9", 204.08, 255.0], ["M9", 254.08, 255.0],
-  ["M9", 304.08, 255.0], ["M9", 354.08, 255.0], ["M9", 404.08, 255.0], ["M9", 454.08, 255.0], ["M9", 504.08, 255.0],
+  ["M9", 4.08, 105.0], ["M9", 54.08, 105.0], ["M9", 104.08, 105.0], ["M9", 154.08, 105.0], ["M9", 204.08, 105.0],
+  ["M9", 254.08, 105.0], ["M9", 304.08, 105.0], ["M9", 354.08, 105.0], ["M9", 404.08, 105.0], ["M9", 454.08, 105.0],
+  ["M9", 4.08, 155.0], ["M9", 54.08, 155.0], ["M9", 104.08, 155.0], ["M9", 154.08, 155.0], ["M9", 204.08, 155.0],
+  ["M9", 254.08, 155.0], ["M9", 304.08, 155.0], ["M9", 354.08, 155.0], ["M9", 404.08, 155.0], ["M9", 454.08, 155.0],
+  ["M9", 4.08, 205.0], ["M9", 54.08, 205.0], ["M9", 104.08, 205.0], ["M9", 154.08, 205.0], ["M9", 204.08, 205.0],
+  ["M9", 254.08, 205.0], ["M9", 304.08, 205.0], ["M9", 354.08, 205.0], ["M9", 404.08, 205.0], ["M9", 454.08, 205.0],
+  ["M9", 4.08, 255.0], ["M9", 54.08, 255.0], ["M9", 104.08, 255.0], ["M9", 154.08, 255.0], ["M9", 204.08, 255.0],
+  ["M9", 254.08, 255.0], ["M9", 304.08, 255.0], ["M9", 354.08, 255.0], ["M9", 404.08, 255.0], ["M9", 454.08, 255.0],
 ]
 
 [[mode]]

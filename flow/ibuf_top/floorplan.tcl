@@ -67,16 +67,28 @@ foreach chain {32 33 34 35 36} {
 }
 
 # DIE AND ROWS
-# The die is fixed by the partition outline, channels and band (see the plan's
-# die derivation), so it does not move when the partition is resized.
+# The die is set by the partition's outline: four partitions in a row with
+# three channels of 222 sites (11.988 um, inside the 12 um limit) and an edge
+# margin of 112 sites (6.048 um) at the west and east, so every partition
+# edge stays on the site grid. The height is set by the two partition rows
+# and the band of SRAMs between them (see the plan's die derivation).
 # The core keeps four rows off the die edge, so the outer rails stay inside it.
-set die_width 548.0
+set partition_master [[ord::get_db] findMaster ibuf_port]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set site_width 0.054
+set channel [expr {222 * $site_width}]
+set side_margin [expr {112 * $site_width}]
+set edge_margin 6.0
+set die_width [expr {4 * $partition_width + 3 * $channel + 2 * $side_margin}]
 set die_height 260.0
 set core_inset 1.08
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] \
     [expr {$die_height - $core_inset}]] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
+utl::info FLW 10 [format "die %.3f x %.3f um for a partition %.3f um wide" $die_width $die_height \
+  $partition_width]
 
 proc find_instances {master_name} {
   set found {}
@@ -89,30 +101,18 @@ proc find_instances {master_name} {
 }
 
 # PARTITIONS
-# Every partition is centred in a slot of the planned outline (123.12 um), so
-# the SRAMs and the band keep their places when synthesis resizes the
-# partition. Its outer edge stays 6 um from the die edge. The upper row is in
-# R0. The lower row is turned by R180, which faces its inner edge to the band
-# and puts its write pins over its own bank pair.
-set partition_master [[ord::get_db] findMaster ibuf_port]
-set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
-set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
-set channel 12.0
-set edge_margin 6.0
-set slot_width [expr {max(123.12, $partition_width)}]
-set slot_pitch [expr {$slot_width + $channel}]
-set side_margin [expr {($die_width - 4 * $slot_width - 3 * $channel) / 2}]
-if {$side_margin < $edge_margin} {
-  utl::error FLW 1 "a partition $partition_width um wide does not fit the die"
-}
+# The partitions stand in two rows of four, 11.988 um apart. Their outer edges
+# stay 6 um from the north and south die edges. The upper row is in R0. The
+# lower row is turned by R180, which faces its inner edge to the band and puts
+# its write pins over its own bank pair.
+set slot_pitch [expr {$partition_width + $channel}]
 set lower_orient R180
 
 foreach inst [find_instances ibuf_port] {
   if {![regexp {^u_port(\d)$} [$inst getName] -> port]} {
     utl::error FLW 9 "unexpected partition instance [$inst getName]"
   }
-  set slot_x($port) [expr {$side_margin + ($port % 4) * $slot_pitch}]
-  set x [expr {$slot_x($port) + ($slot_width - $partition_width) / 2}]
+  set x [expr {$side_margin + ($port % 4) * $slot_pitch}]
   if {$port < 4} {
     place_macro -macro_name [$inst getName] -orientation R0 \
       -location [list $x [expr {$die_height - $edge_margin - $partition_height}]]
@@ -123,30 +123,38 @@ foreach inst [find_instances ibuf_port] {
 }
 
 # SRAMS
-# Each column holds the upper port's pair on the left and the lower port's on
-# the right. Bank 0 is mirrored so that the pins of a pair face the 25 um gap.
+# Eight bank pairs stand in one row across the band, with equal gaps between
+# them and at both ends of the core. Pair 2k holds port k's banks (upper row)
+# and pair 2k+1 port k+4's (lower row), so each column of two partitions has
+# its four banks below it. Bank 0 is mirrored so that the pins of a pair face
+# the 25 um gap.
 set sram_master [[ord::get_db] findMaster fakeram_256x128]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set sram_gap 25.0
 set sram_y [expr {($die_height - $sram_height) / 2}]
 set pair_width [expr {2 * $sram_width + $sram_gap}]
-set pair_margin [expr {($slot_width - 2 * $pair_width) / 4}]
-
+set core_width [expr {$die_width - 2 * $core_inset}]
+set pair_space [expr {($core_width - 8 * $pair_width) / 9}]
+if {$pair_space < 2.0} {
+  utl::error FLW 11 [format "eight bank pairs leave %.2f um between them" $pair_space]
+}
+# Pair positions are rounded down to the site grid.
+proc on_sites {x} {
+  return [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+}
 set sram_count 0
 foreach inst [find_instances fakeram_256x128] {
   if {![regexp {^u_bank_p(\d)_b(\d)/} [$inst getName] -> port bank]} {
     utl::error FLW 2 "unexpected SRAM instance [$inst getName]"
   }
-  set x [expr {$slot_x([expr {$port % 4}]) + $pair_margin}]
-  if {$port >= 4} {
-    set x [expr {$x + $pair_width + 2 * $pair_margin}]
-  }
+  set pair [expr {2 * ($port % 4) + ($port >= 4)}]
+  set x [on_sites [expr {$core_inset + $pair_space + $pair * ($pair_width + $pair_space)}]]
   if {$bank == 0} {
     place_macro -macro_name [$inst getName] -orientation MY -location [list $x $sram_y]
   } else {
     place_macro -macro_name [$inst getName] -orientation R0 \
-      -location [list [expr {$x + $sram_width + $sram_gap}] $sram_y]
+      -location [list [on_sites [expr {$x + $sram_width + $sram_gap}]] $sram_y]
   }
   incr sram_count
 }

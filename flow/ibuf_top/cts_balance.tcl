@@ -1,0 +1,425 @@
+set corners {slow fast}
+source flow/scripts/setup.tcl
+source $::env(TOP_FLOW)/scan.tcl
+source $::env(TOP_FLOW)/stage.tcl
+open_tree_design $build_dir/tree_main.odb placement
+source $build_dir/tree_loads.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set core_root [$block findNet core_clock_root]
+set srams [lmap name $srams {$block findInst $name}]
+set gates [lmap name $gates {$block findInst $name}]
+puts "after the tree builder"
+report_insertion
+
+# Delay chain of buffers in front of one load pin. The buffers stand at the
+# pin and are legalized with the rest.
+proc delay_chain {iterm count master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set net [$iterm getNet]
+  lassign [centre $iterm] x y
+  $iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm connect $net
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Whether a clock net leads to registers, and to partitions: {0|1 0|1}
+proc branch_contents {net} {
+  if {$net eq "NULL"} {
+    return {0 0}
+  }
+  if {[info exists ::contents($net)]} {
+    return $::contents($net)
+  }
+  set registers 0
+  set partitions 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set partitions 1
+    } elseif {[string match BUF* [$master getName]]} {
+      lassign [branch_contents [output_net $inst]] below_registers below_partitions
+      set registers [expr {$registers || $below_registers}]
+      set partitions [expr {$partitions || $below_partitions}]
+    } else {
+      set registers 1
+    }
+  }
+  set ::contents($net) [list $registers $partitions]
+  return $::contents($net)
+}
+
+# Load pins where the core tree parts into branches that lead only to
+# partitions and branches that lead only to the top's registers
+proc split_loads {net} {
+  set partitions {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions $iterm
+      continue
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set contents [branch_contents [output_net $inst]]
+    } else {
+      set contents {1 0}
+    }
+    switch $contents {
+      {1 0} {lappend registers $iterm}
+      {0 1} {lappend partitions $iterm}
+      {1 1} {
+        lassign [split_loads [output_net $inst]] below_partitions below_registers
+        lappend partitions {*}$below_partitions
+        lappend registers {*}$below_registers
+      }
+    }
+  }
+  return [list $partitions $registers]
+}
+
+proc root_branches {} {
+  array unset ::contents
+  lassign [split_loads $::core_root] partitions registers
+  utl::info FLW 307 "core tree parts into [llength $partitions] branches to partitions and [llength $registers] to registers"
+  return [list $partitions $registers]
+}
+
+# Slow-corner arrival of every top register on the core tree, in ps, by
+# instance name
+proc register_arrivals {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set found {}
+  dict for {pin corners} $pins {
+    set inst [string map {\\ ""} [file dirname [get_full_name $pin]]]
+    dict set found $inst [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $found
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# Clock nets of the register tree that the tree builder's buffers drive, with
+# their slow and fast arrivals at the driver, in ps
+proc tree_nets {} {
+  array unset ::contents
+  set found {}
+  set pending [list $::core_root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set below [output_net $inst]
+      if {$below eq "NULL"} {
+        continue
+      }
+      lappend pending $below
+      if {[branch_contents $below] ne {1 0} || ![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set slow [pin_arrival [$inst getName]/Y core_clk slow]
+      set fast [pin_arrival [$inst getName]/Y core_clk fast]
+      if {$slow ne "" && $fast ne ""} {
+        lappend found [list $below $slow $fast]
+      }
+    }
+  }
+  return $found
+}
+
+# Registers behind a clock gate, by instance name
+proc gated_registers {gate} {
+  set found {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [output_net $inst]
+      } else {
+        lappend found [string map {\\ ""} [$inst getName]]
+      }
+    }
+  }
+  return $found
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Slow-corner arrival at each partition clock pin, in ps
+proc partition_pins {} {
+  set found {}
+  foreach partition [partition_names] {
+    dict set found $partition [pin_arrival $partition/core_clk core_clk slow]
+  }
+  return $found
+}
+
+set step_delay 24.0
+set delay_master BUFx2_ASAP7_75t_L
+lassign [partition_insertion slow core_clk] inside_low inside_high
+set inside_middle [expr {($inside_low + $inside_high) / 2}]
+
+# LEAF BALANCE
+# The builder's leaves spread over some 70 ps at the slow corner. Every leaf
+# more than one step ahead of the 95th percentile gets a delay chain in front
+# of its buffer.
+proc leaf_means {} {
+  set arrivals [register_arrivals]
+  set found {}
+  foreach entry [tree_nets] {
+    set net [lindex $entry 0]
+    set values {}
+    foreach iterm [$net getITerms] {
+      set name [string map {\\ ""} [[$iterm getInst] getName]]
+      if {![$iterm isOutputSignal] && [dict exists $arrivals $name]} {
+        lappend values [dict get $arrivals $name]
+      }
+    }
+    if {[llength $values] > 0} {
+      lappend found [list $net [mean $values]]
+    }
+  }
+  return $found
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set leaves [leaf_means]
+  set sorted [lsort -real [lmap entry $leaves {lindex $entry 1}]]
+  set leaf_target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+  set delayed 0
+  foreach entry $leaves {
+    lassign $entry net arrival
+    set count [expr {int(round(($leaf_target - $arrival) / $step_delay))}]
+    if {$count <= 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    delay_chain [$driver findITerm A] $count $delay_master "[$driver getName]_delay_$round"
+    incr delayed
+  }
+  estimate_parasitics -placement
+  set sorted [lsort -real [lmap entry [leaf_means] {lindex $entry 1}]]
+  utl::info FLW 312 [format "%d of %d leaves delayed towards %.1f ps, leaf means now %.1f to %.1f ps" \
+    $delayed [llength $leaves] $leaf_target [lindex $sorted 0] [lindex $sorted end]]
+}
+
+# PARTITION PINS
+# The macro tree reaches the eight pins some 50 ps apart. Each early pin gets
+# a delay chain of its own up to the latest one.
+set latest [tcl::mathfunc::max {*}[dict values [partition_pins]]]
+for {set round 0} {$round < 2} {incr round} {
+  set arrivals [partition_pins]
+  set changed 0
+  dict for {partition arrival} $arrivals {
+    set count [expr {int(round(($latest - $arrival) / $step_delay))}]
+    if {$count > 0} {
+      set iterm [[$block findInst $partition] findITerm core_clk]
+      delay_chain $iterm $count $delay_master "${partition}_clock_delay_$round"
+      incr changed
+    }
+  }
+  utl::info FLW 308 [format "partition clock pins %s ps, %d delayed" \
+    [join [lmap value [dict values $arrivals] {format %.0f $value}] " "] $changed]
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# CORE BALANCE
+# The top's registers are centred on the partitions' registers, which lie
+# between the pin arrival plus the view's least and largest insertion. The
+# earlier side gets a delay chain at the split of the tree.
+lassign [root_branches] partition_loads register_loads
+for {set round 0} {$round < 3} {incr round} {
+  set top_mean [mean [dict values [register_arrivals]]]
+  set partition_mean [expr {[mean [dict values [partition_pins]]] + $inside_middle}]
+  set difference [expr {$partition_mean - $top_mean}]
+  utl::info FLW 303 [format "core mean arrival, slow: top %.1f ps, partitions %.1f ps" $top_mean $partition_mean]
+  set count [expr {int(round(abs($difference) / $step_delay))}]
+  if {$count == 0} {
+    break
+  }
+  if {$difference > 0} {
+    set loads $register_loads
+    set side registers
+  } else {
+    set loads $partition_loads
+    set side partitions
+  }
+  foreach iterm $loads {
+    delay_chain $iterm $count $delay_master [string map {/ _} "core_${side}_delay_${round}_[[$iterm getInst] getName]"]
+  }
+  lassign [root_branches] partition_loads register_loads
+  estimate_parasitics -placement
+}
+
+# EARLY BRANCH
+# The clock gates need their clock some 100 ps ahead of the registers, for the
+# gate and the tree behind it, and the SRAMs about 80 ps ahead at the fast
+# corner for their input hold. Taps on the register tree that early exist only
+# near its root, and their long wires slowed the branches they hung on. The
+# gates and SRAMs therefore get a tree of their own from the root, built by
+# the tree builder together with the gated trees, and every load on it is then
+# brought to its arrival by a delay chain.
+lassign [[$block findInst core_clock_root] getLocation] root_x root_y
+set early_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] core_clock_early]
+$early_buffer setLocation $root_x $root_y
+$early_buffer setPlacementStatus PLACED
+set early_net [odb::dbNet_create $block core_clock_early]
+$early_net setSigType CLOCK
+[$early_buffer findITerm A] connect $core_root
+[$early_buffer findITerm Y] connect $early_net
+set gated_nets {}
+foreach gate $gates {
+  [$gate findITerm CLK] connect $early_net
+  lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+foreach sram $srams {
+  [$sram findITerm clk] connect $early_net
+}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+  -tree_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 60 \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 40 -repair_clock_nets \
+  -dont_use_dummy_load -clk_nets [join [concat core_clock_early $gated_nets] " "]
+set_propagated_clock [all_clocks]
+detailed_placement -max_displacement {40 40}
+estimate_parasitics -placement
+
+proc gate_figures {gates} {
+  set arrivals [register_arrivals]
+  set behind {}
+  foreach gate $gates {
+    dict set behind [$gate getName] [gated_registers $gate]
+  }
+  set free {}
+  set gated [concat {*}[dict values $behind]]
+  dict for {name arrival} $arrivals {
+    if {$name ni $gated} {
+      lappend free $arrival
+    }
+  }
+  set figures [dict create free_mean [mean $free]]
+  foreach gate $gates {
+    set values {}
+    foreach name [dict get $behind [$gate getName]] {
+      if {[dict exists $arrivals $name]} {
+        lappend values [dict get $arrivals $name]
+      }
+    }
+    dict set figures [$gate getName] [mean $values]
+  }
+  return $figures
+}
+
+# SRAMs
+# The SRAM clock pins are heavy loads on the early tree, so their delay chains
+# speed up the rest of it. They are placed first, and the gates after them.
+lassign [::clock_arrival::measure core_clk] name pins means
+set target [expr {[dict get $means fast] * 1e12 - 80.0}]
+set fast_step [expr {$step_delay * [dict get $means fast] / [dict get $means slow]}]
+for {set round 0} {$round < 2} {incr round} {
+  foreach sram $srams {
+    set arrival [pin_arrival [$sram getName]/clk core_clk fast]
+    set count [expr {int(round(($target - $arrival) / $fast_step))}]
+    if {$count > 0} {
+      delay_chain [$sram findITerm clk] $count $delay_master [string map {/ _} "[$sram getName]_clock_delay_$round"]
+    }
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 313 [format "SRAM clocks at the fast corner %s ps, target %.1f ps" \
+  [join [lmap sram $srams {format %.0f [pin_arrival [$sram getName]/clk core_clk fast]}] " "] $target]
+
+# Gates
+for {set round 0} {$round < 2} {incr round} {
+  set figures [gate_figures $gates]
+  set free_mean [dict get $figures free_mean]
+  set delayed 0
+  set late {}
+  foreach gate $gates {
+    set gate_name [$gate getName]
+    set count [expr {int(round(($free_mean - [dict get $figures $gate_name]) / $step_delay))}]
+    if {$count > 0} {
+      delay_chain [$gate findITerm CLK] $count $delay_master \
+        [string map {/ _ [ _ ] _ . _ \\ ""} "${gate_name}_clock_delay_$round"]
+      incr delayed
+    } elseif {$count < 0} {
+      lappend late $gate_name
+    }
+  }
+  estimate_parasitics -placement
+  set figures [gate_figures $gates]
+  utl::info FLW 311 [format "ungated registers %.1f ps, gated register means %s ps, %d gates delayed" \
+    [dict get $figures free_mean] [join [lmap gate $gates {format %.0f [dict get $figures [$gate getName]]}] " "] \
+    $delayed]
+  if {[llength $late]} {
+    utl::warn FLW 309 "gates whose registers arrive late: $late"
+  }
+}
+
+detailed_placement -max_displacement {40 40}
+estimate_parasitics -placement
+puts "after balancing"
+report_insertion
+
+# SCAN ORDER
+# The chains were stitched by place before the tree existed. Each tree's
+# flops are now chained in the tree's own order, so that most neighbours hang
+# on one leaf net and a shift needs few hold buffers.
+stitch_top_chains tree_order
+utl::info FLW 306 "[remove_unloaded_buffers] buffers left without loads removed"
+save_stage tree
