@@ -82,6 +82,9 @@ proc split_loads {net} {
       continue
     }
     set inst [$iterm getInst]
+    if {[$inst getName] eq "core_clock_early"} {
+      continue
+    }
     if {[[$inst getMaster] isBlock]} {
       lappend partitions $iterm
       continue
@@ -206,6 +209,80 @@ set delay_master BUFx2_ASAP7_75t_L
 lassign [partition_insertion slow core_clk] inside_low inside_high
 set inside_middle [expr {($inside_low + $inside_high) / 2}]
 
+# EARLY BRANCH
+# The clock gates need their clock some 100 ps ahead of the registers, for the
+# gate and the tree behind it, and the SRAMs about 80 ps ahead at the fast
+# corner for their input hold. Taps on the register tree that early exist only
+# near its root, and their long wires slowed the branches they hung on. The
+# gates and SRAMs therefore get a tree of their own from the root, built by
+# the tree builder together with the gated trees. Every load on it is brought
+# to its arrival by a delay chain once the rest of the tree is balanced.
+lassign [[$block findInst core_clock_root] getLocation] root_x root_y
+set early_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] core_clock_early]
+$early_buffer setLocation $root_x $root_y
+$early_buffer setPlacementStatus PLACED
+set early_net [odb::dbNet_create $block core_clock_early]
+$early_net setSigType CLOCK
+[$early_buffer findITerm A] connect $core_root
+[$early_buffer findITerm Y] connect $early_net
+set gated_nets {}
+foreach gate $gates {
+  [$gate findITerm CLK] connect $early_net
+  lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+# Each SRAM clock pin is a heavy load, so it takes a local buffer, and the
+# branch drives only small inputs over its long last-level wires.
+set index 0
+foreach sram $srams {
+  set clock_pin [$sram findITerm clk]
+  lassign [centre $clock_pin] pin_x pin_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] sram_clock_buffer_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $early_net
+  set sram_net [odb::dbNet_create $block sram_clock_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $clock_pin connect $sram_net
+  incr index
+}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+  -tree_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 60 \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -dont_use_dummy_load -clk_nets [join [concat core_clock_early $gated_nets] " "]
+set_propagated_clock [all_clocks]
+detailed_placement -max_displacement {40 40}
+estimate_parasitics -placement
+
+# Mean of the ungated registers and of each gate's registers, in ps at the
+# slow corner
+proc gate_figures {gates} {
+  set arrivals [register_arrivals]
+  set behind {}
+  foreach gate $gates {
+    dict set behind [$gate getName] [gated_registers $gate]
+  }
+  set free {}
+  set gated [concat {*}[dict values $behind]]
+  dict for {name arrival} $arrivals {
+    if {$name ni $gated} {
+      lappend free $arrival
+    }
+  }
+  set figures [dict create free_mean [mean $free]]
+  foreach gate $gates {
+    set values {}
+    foreach name [dict get $behind [$gate getName]] {
+      if {[dict exists $arrivals $name]} {
+        lappend values [dict get $arrivals $name]
+      }
+    }
+    dict set figures [$gate getName] [mean $values]
+  }
+  return $figures
+}
+
 # LEAF BALANCE
 # The builder's leaves spread over some 70 ps at the slow corner. Every leaf
 # more than one step ahead of the 95th percentile gets a delay chain in front
@@ -216,13 +293,18 @@ proc leaf_means {} {
   foreach entry [tree_nets] {
     set net [lindex $entry 0]
     set values {}
+    set buffers 0
     foreach iterm [$net getITerms] {
       set name [string map {\\ ""} [[$iterm getInst] getName]]
       if {![$iterm isOutputSignal] && [dict exists $arrivals $name]} {
         lappend values [dict get $arrivals $name]
+      } elseif {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
       }
     }
-    if {[llength $values] > 0} {
+    # A net that also drives buffers is no leaf, since a chain in front of it
+    # would delay the leaves below as well.
+    if {[llength $values] > 0 && $buffers == 0} {
       lappend found [list $net [mean $values]]
     }
   }
@@ -283,7 +365,7 @@ for {set round 0} {$round < 2} {incr round} {
 # earlier side gets a delay chain at the split of the tree.
 lassign [root_branches] partition_loads register_loads
 for {set round 0} {$round < 3} {incr round} {
-  set top_mean [mean [dict values [register_arrivals]]]
+  set top_mean [dict get [gate_figures $gates] free_mean]
   set partition_mean [expr {[mean [dict values [partition_pins]]] + $inside_middle}]
   set difference [expr {$partition_mean - $top_mean}]
   utl::info FLW 303 [format "core mean arrival, slow: top %.1f ps, partitions %.1f ps" $top_mean $partition_mean]
@@ -305,66 +387,7 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# EARLY BRANCH
-# The clock gates need their clock some 100 ps ahead of the registers, for the
-# gate and the tree behind it, and the SRAMs about 80 ps ahead at the fast
-# corner for their input hold. Taps on the register tree that early exist only
-# near its root, and their long wires slowed the branches they hung on. The
-# gates and SRAMs therefore get a tree of their own from the root, built by
-# the tree builder together with the gated trees, and every load on it is then
-# brought to its arrival by a delay chain.
-lassign [[$block findInst core_clock_root] getLocation] root_x root_y
-set early_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] core_clock_early]
-$early_buffer setLocation $root_x $root_y
-$early_buffer setPlacementStatus PLACED
-set early_net [odb::dbNet_create $block core_clock_early]
-$early_net setSigType CLOCK
-[$early_buffer findITerm A] connect $core_root
-[$early_buffer findITerm Y] connect $early_net
-set gated_nets {}
-foreach gate $gates {
-  [$gate findITerm CLK] connect $early_net
-  lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-foreach sram $srams {
-  [$sram findITerm clk] connect $early_net
-}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-  -tree_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 60 \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-  -macro_clustering_size 4 -macro_clustering_max_diameter 40 -repair_clock_nets \
-  -dont_use_dummy_load -clk_nets [join [concat core_clock_early $gated_nets] " "]
-set_propagated_clock [all_clocks]
-detailed_placement -max_displacement {40 40}
-estimate_parasitics -placement
-
-proc gate_figures {gates} {
-  set arrivals [register_arrivals]
-  set behind {}
-  foreach gate $gates {
-    dict set behind [$gate getName] [gated_registers $gate]
-  }
-  set free {}
-  set gated [concat {*}[dict values $behind]]
-  dict for {name arrival} $arrivals {
-    if {$name ni $gated} {
-      lappend free $arrival
-    }
-  }
-  set figures [dict create free_mean [mean $free]]
-  foreach gate $gates {
-    set values {}
-    foreach name [dict get $behind [$gate getName]] {
-      if {[dict exists $arrivals $name]} {
-        lappend values [dict get $arrivals $name]
-      }
-    }
-    dict set figures [$gate getName] [mean $values]
-  }
-  return $figures
-}
-
+# EARLY BRANCH DELAYS
 # SRAMs
 # The SRAM clock pins are heavy loads on the early tree, so their delay chains
 # speed up the rest of it. They are placed first, and the gates after them.

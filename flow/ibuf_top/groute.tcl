@@ -5,7 +5,10 @@ open_tree_design $build_dir/cts.odb placement
 unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# The SRAM row leaves M6 as the only horizontal layer over most of the band
+# centre, so the router keeps a smaller share of each layer in reserve than
+# at placement.
+set_global_routing_layer_adjustment M2-M7 0.10
 
 # GLOBAL ROUTE
 pin_access
