@@ -54,6 +54,36 @@ if {[catch {
   }
   set clock_tree_built 1
   read_sdc $sdc
+
+  # PARTITION CROSSINGS
+  # The flat session reads the top's constraints only, so every copy of the
+  # partition gets its own constraints' crossing and reset exceptions here, on
+  # its own receive clock.
+  foreach index {0 1 2 3 4 5 6 7} {
+    current_instance u_port$index
+    set rx_reset_first [get_cells -hierarchical *u_rx_reset_sync*stage1*]
+    set core_side_first [get_cells -hierarchical {*u_elastic*u_write_pointer_sync*stage1*
+      *u_elastic*u_rx_request_sync*stage1* *u_elastic*u_rx_clear_sync*stage1* *u_elastic*u_rx_flushed_sync*stage1*}]
+    set rx_side_first [get_cells -hierarchical {*u_elastic*u_read_pointer_sync*stage1*
+      *u_elastic*u_core_clear_sync*stage1* *u_elastic*u_core_flushed_sync*stage1*}]
+    set buffer_rows [get_cells -hierarchical *u_elastic*g_row*word*]
+    current_instance
+    foreach {name cells} [list reset $rx_reset_first core $core_side_first receive $rx_side_first rows $buffer_rows] {
+      if {[llength $cells] == 0} {
+        error "u_port$index: no $name cells for the partition's exceptions"
+      }
+    }
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports rx${index}_rst_n] -to $rx_reset_first
+    set_false_path -hold -from [get_ports rx${index}_rst_n] -to $rx_reset_first
+    if {$mode eq "func"} {
+      set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx${index}_clk] -to $core_side_first
+      set_false_path -hold -from [get_clocks rx${index}_clk] -to $core_side_first
+      set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $rx_side_first
+      set_false_path -hold -from [get_clocks core_clk] -to $rx_side_first
+      set_max_delay 1000 -ignore_clock_latency -from $buffer_rows -to [get_clocks core_clk]
+      set_false_path -hold -from $buffer_rows -to [get_clocks core_clk]
+    }
+  }
   set_propagated_clock [all_clocks]
 } message]} {
   judge 0 design "cannot be read: $message"

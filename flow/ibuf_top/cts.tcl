@@ -39,7 +39,7 @@ close $channel
 # the whole tree, and the tree builder starts below it.
 set mux [$block findInst u_core_clock_mux/u_select]
 lassign [$mux getLocation] mux_x mux_y
-set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] core_clock_root]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] core_clock_root_buffer]
 $root_buffer setOrient [$mux getOrient]
 $root_buffer setLocation [expr {$mux_x + [[$mux getMaster] getWidth]}] $mux_y
 $root_buffer setPlacementStatus PLACED

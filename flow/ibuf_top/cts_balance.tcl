@@ -82,7 +82,7 @@ proc split_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[$inst getName] eq "core_clock_early"} {
+    if {[$inst getName] eq "core_clock_early_buffer"} {
       continue
     }
     if {[[$inst getMaster] isBlock]} {
@@ -217,8 +217,8 @@ set inside_middle [expr {($inside_low + $inside_high) / 2}]
 # gates and SRAMs therefore get a tree of their own from the root, built by
 # the tree builder together with the gated trees. Every load on it is brought
 # to its arrival by a delay chain once the rest of the tree is balanced.
-lassign [[$block findInst core_clock_root] getLocation] root_x root_y
-set early_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] core_clock_early]
+lassign [[$block findInst core_clock_root_buffer] getLocation] root_x root_y
+set early_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] core_clock_early_buffer]
 $early_buffer setLocation $root_x $root_y
 $early_buffer setPlacementStatus PLACED
 set early_net [odb::dbNet_create $block core_clock_early]

@@ -8,16 +8,17 @@ The routed port partition `ibuf_port` (113.4 x 56.7 um, run `port-route-1`).
 
 ## Status
 
-The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (26 checks) on the routed layout of run `port-route-1`, last run on the RTL of commit b6eb367, whose partition netlist is byte-identical to that of the routed layout. The top `ibuf_top` (run `top-route-1`) is globally routed with no overflow and has no sign-off yet, so the design as a whole is not signed off.
+The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (26 checks) on the routed layout of run `port-route-1`, last run on the RTL of commit b6eb367, whose partition netlist is byte-identical to that of the routed layout. The top `ibuf_top` (run `top-route-1`) reached global route with no overflow, and its detailed route was stopped unfinished when the session's time ran out. It has no GDS or sign-off yet, so the design as a whole is not signed off.
 
 Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`), the RTL, the reference model (`model/`), the top-level testbench (`tb/ibuf_tb.sv`, eight runs), the constraints of both levels in both modes (`constraints/`), and the flows of both levels (`flow/`).
 
 Open:
 
-- The top has no detailed route, GDS or sign-off yet. After global route and repair its flow's estimate misses setup by 15.2 ps on one path (a partition counter read into `u_regs`) and hold by up to 18.1 ps on `nbr_in` inputs into the pass-through stage.
+- The top has no finished detailed route, GDS or sign-off. Its first detailed-route pass on four threads took 40 minutes and left 23,732 violations, and the second pass was stopped at 15,461. After global route and repair the flow's estimate misses setup by 15.2 ps on one path (a partition counter read into `u_regs`) and hold by up to 18.1 ps on `nbr_in` inputs into the pass-through stage.
+- Flat timing of the hierarchy (run `flat-groute-1`, on the top's global-route database with estimated parasitics, so a trial) misses setup by 28.7 ps at the `nbr_out` ports and hold by 65.8 ps at the `nbr_in` ports, since the neighbor registers sit about 50 ps from the core mean that their budgets count from. In shift mode it shows hold misses of up to 322 ps on functional paths between the core and APB trees, which have not been looked at. It met the MAC inputs' hold by 48.4 ps.
 - Four SRAM clocks arrive up to 60 ps after their target at FF, so their write inputs take hold buffers (2.3% of the top's cell area in all).
-- Flat timing of the hierarchy, the top's target script and the top's scan flush on the final netlists wait for the routed top. The scan flush passed on the top of the clock-tree stage with the routed partition netlist (37 chains).
-- Receive inputs at the top miss hold by up to 168 ps at SS in the flow's timing. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 230 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands in `signoff/pending` as a tool row. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
+- The top's target script and the top's scan flush have not run on final netlists. The scan flush passed on the top of the clock-tree stage with the routed partition netlist (37 chains).
+- Receive inputs at the top miss hold by up to 168 ps at SS in the flow's timing. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands in `signoff/pending` as a tool row on the top's functional hold items, which covers any other functional hold miss of the top as well (the `nbr_in` misses above). Flat timing, which sees the receive registers, stands in for it. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
 - The R6 scheduling run idles a queue for 3,000 cycles, not the 100,000 of the review case, to stay within the bench's time budget.
 - One mutant survives (an `empty` bit of a restart word in `ibuf_rx_in`), which we judge to change no output. The tool did not prove it.
 - Cell counts are above the specification's estimates (below). The locked cell limits (44,000 and 38,000) are twice those estimates and stand as they are.
@@ -55,4 +56,4 @@ runs `signoff lock`, a Verilator lint of every RTL unit, the four-state reset ch
 
 `make port-final` builds the routed partition, its GDS, SPEF, netlist and views, and `signoff run signoff/ibuf_port.toml` signs it off. `make top-final` builds the top to GDS on those views.
 
-`make signoff` rebuilds both levels from the sources to GDS, runs `signoff run` on `ibuf_port` and then on `ibuf_top`, and then the project's own checks: the four-state reset check, the scan flush of the partition's final netlist and of the whole hierarchy (`scripts/scan_flush_top.py`, 37 chains, Verilator), flat timing of the hierarchy (`make flat-timing`) and the target scripts (`make targets-port targets-top`). It has not yet run to its end from a clean checkout.
+`make signoff` rebuilds both levels from the sources to GDS, runs `signoff run` on `ibuf_port` and then on `ibuf_top`, and then the project's own checks: the four-state reset check, the scan flush of the partition's final netlist and of the whole hierarchy (`scripts/scan_flush_top.py`, 37 chains, Verilator), flat timing of the hierarchy (`make flat-timing`, which also sets the partitions' own crossing exceptions on every copy) and the target scripts (`make targets-port targets-top`). It has not yet run to its end from a clean checkout.
