@@ -252,6 +252,12 @@ APB tree (no limit)                                    300
 The core trunk runs from the pin down the centre channel into the band and along it to each partition's inner-edge pin, a path of about 280 um.
 Each receive mux is placed in the edge margin within 20 um of its partition's ``rx_clk`` pin.
 
+As built (run ``top-cts-2``), the tree builder makes three trees from a BUFx16f beside the core mux: the partitions' macro tree, the register tree, and an early branch that carries the 26 clock gates and the 16 SRAM clock pins.
+The gates and SRAMs are taken off the core net before the first two are built, because the builder would otherwise put them on the macro tree behind its balancing buffers.
+The early branch and the gated trees are built in a second session. Delay chains then bring each partition pin to the latest, the top's ungated registers to the partitions' mean, each gate's registers to the ungated mean and each SRAM to 80 ps ahead at the fast corner.
+Inner levels use BUFx16f every 60 um, and each SRAM clock pin has its own buffer on the early branch.
+At the clock tree the whole hierarchy's core insertion is 438 to 515 ps at SS with 77 ps of skew.
+
 Port budgets count from the mean clock arrival at the level's registers, so insertion delay does not consume them.
 The registers on port paths must therefore sit within 5% of the period (50 ps for the core) of that mean.
 The MAC input registers are kept within 30 ps of the receive mean, because the 80 ps minimum input delay is their hold margin.
