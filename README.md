@@ -6,6 +6,10 @@ Hammamet-IBUF is the ingress buffer of one quarter of a 32-port 50GbE aggregatio
 
 The routed port partition `ibuf_port` (113.4 x 56.7 um, run `port-route-1`).
 
+![Placed ibuf_top, run top-route-1](doc/ibuf_top_placed.png)
+
+The placed top `ibuf_top` (501.66 x 260 um, run `top-route-1`): partitions in grey, SRAMs in blue, top cells coloured by unit. The picture is written by `flow/ibuf_top/picture.py` at placement.
+
 ## Status
 
 The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (26 checks) on the routed layout of run `port-route-1`, last run on the RTL of commit b6eb367, whose partition netlist is byte-identical to that of the routed layout. The top `ibuf_top` (run `top-route-1`) reached global route with no overflow, and its detailed route was stopped unfinished when the session's time ran out. It has no GDS or sign-off yet, so the design as a whole is not signed off.
