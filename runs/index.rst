@@ -15,7 +15,7 @@ port-route-1         48f1a0c     routed       +14.2 (sign-off)   0         +7.8 
 top-cts-1            7c4b633     clock tree   +2.6               0         +6.1      not run    not run    5,756 (57%)
 top-cts-2            76dd080     clock tree   +55.6              0         +8.5      6,462      not run    5,798 cells
 top-place-fence      none        groute       not judged         n/a       n/a       52,338     not run    not kept
-top-route-1          2ba5bd6     routing      -15.2 (groute)     -15.2     -18.1     0          15,461 *   5,868 cells
+top-route-1          2ba5bd6     routing      -15.2 (groute)     -15.2     -18.1     0          2,982 *    5,868 cells
 flat-groute-1        2ba5bd6     groute       -28.7 (flat)       n/a       -65.8     n/a        n/a        n/a
 ===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
 
@@ -25,7 +25,7 @@ flat-groute-1        2ba5bd6     groute       -28.7 (flat)       n/a       -65.8
 - ``top-cts-1``: the flow of commit 7c4b633 run to its clock tree stage, the top with scan (6,768 flops swapped, chains 32 to 35 on the core tree with 1,669 or 1,670 flops and chain 36 on the APB tree with 89), clock trees and repair at SS and FF, on the views of ``port-route-1``. Core insertion at SS is 513 to 635 ps over every register of the hierarchy with 122 ps of skew, against 600 and 100 ps. Hold buffers are 453 cells, 0.57% of cell area. The first global route did not converge and was stopped.
 - ``top-cts-2``: the top on the 501.66 um die through the clock tree and a trial global route, see *Top clock trees on the narrower die*. The trial global route overflowed by 6,462 (5,040 on M6), with nine tenths of the crossbar placed in the bank gaps between SRAMs.
 - ``top-place-fence``: the same with fences, never committed, that held the bank gaps for the bank units only. The crossbar moved into the 23 um strip below the SRAM row and over the lower partitions' inner edges, and a two-iteration global route overflowed by 52,338, so the fences were dropped.
-- ``top-route-1``: the top through global route with no overflow and into detailed route, which was stopped in its second pass (\* violations at that point), see *Top to global route and detailed route*.
+- ``top-route-1``: the top through global route with no overflow and into detailed route, which was stopped in its third pass (\* violations at that point), see *Top to global route and detailed route*.
 - ``flat-groute-1``: flat timing of the hierarchy on the global-route database of ``top-route-1`` with estimated parasitics, same record.
 - ``port-route-1``: the partition from synthesis to the finished layout and its full sign-off, see *Partition to the finished layout*.
 

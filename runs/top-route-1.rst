@@ -40,7 +40,7 @@ Detailed route
 --------------
 
 Detailed routing on four threads took 40 minutes for its first pass, which ended with 23,732 violations (the partition's first pass had 12,680 on eight threads).
-The second pass was at 15,461 violations, 40% through, when the session's time ran out and the run was stopped.
+The second pass took about 40 minutes and ended with 3,684 violations. The third pass was at 2,982, 80% through, after 15 minutes, when the session's time ran out and the run was stopped.
 The top has therefore no routed database, GDS or sign-off from this run.
 
 Flat timing at global route
@@ -67,6 +67,6 @@ The unannotated drivers come from the estimated parasitics, which cover no port 
 Open
 ----
 
-- Detailed route of the top did not finish. Its first pass left twice the partition's violations, and on four threads the route will take well over an hour.
+- Detailed route of the top did not finish. Its first pass left twice the partition's violations, and on four threads it had run for 95 minutes when it was stopped, with about 3,000 violations left.
 - Hold at the ``nbr_in`` ports and setup at the ``nbr_out`` ports miss, in the flow (-18.1 ps) and more so flat (-65.8 ps).
 - In shift mode, flat timing shows hold misses of up to 322 ps on functional paths between the core and APB trees (``u_apb/held_rdata`` to ``prdata``), which only the scan clock joins. They have not been looked at.

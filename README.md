@@ -18,7 +18,7 @@ Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`do
 
 Open:
 
-- The top has no finished detailed route, GDS or sign-off. Its first detailed-route pass on four threads took 40 minutes and left 23,732 violations, and the second pass was stopped at 15,461. After global route and repair the flow's estimate misses setup by 15.2 ps on one path (a partition counter read into `u_regs`) and hold by up to 18.1 ps on `nbr_in` inputs into the pass-through stage.
+- The top has no finished detailed route, GDS or sign-off. Its detailed route on four threads left 23,732 violations after the first pass and 3,684 after the second, and was stopped in the third at 2,982, after 95 minutes. After global route and repair the flow's estimate misses setup by 15.2 ps on one path (a partition counter read into `u_regs`) and hold by up to 18.1 ps on `nbr_in` inputs into the pass-through stage.
 - Flat timing of the hierarchy (run `flat-groute-1`, on the top's global-route database with estimated parasitics, so a trial) misses setup by 28.7 ps at the `nbr_out` ports and hold by 65.8 ps at the `nbr_in` ports, since the neighbor registers sit about 50 ps from the core mean that their budgets count from. In shift mode it shows hold misses of up to 322 ps on functional paths between the core and APB trees, which have not been looked at. It met the MAC inputs' hold by 48.4 ps.
 - Four SRAM clocks arrive up to 60 ps after their target at FF, so their write inputs take hold buffers (2.3% of the top's cell area in all).
 - The top's target script and the top's scan flush have not run on final netlists. The scan flush passed on the top of the clock-tree stage with the routed partition netlist (37 chains).
