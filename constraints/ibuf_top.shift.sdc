@@ -65,6 +65,22 @@ set_input_delay {*}$scan_outside -min 0 $apb_inputs
 set_output_delay {*}$scan_outside -max 4000 $apb_outputs
 set_output_delay {*}$scan_outside -min 0 $apb_outputs
 
+# FUNCTIONAL DATA
+# With scan_en held high, each scan flop (SDFH) loads its scan input: the cell's
+# next state is SI whatever D holds. The kit's Liberty puts D's checks under !SE
+# but adds one unconditional hold arc, which OpenSTA times in every mode. The
+# functional paths from register to register into D therefore carry nothing
+# while the chains shift, and their hold checks are dropped in this mode. The
+# trees that shift mode joins, such as the APB tree and the core tree, differ
+# there by some 360 ps (global route of run top-route-1), and no scan path
+# crosses between them. Setup keeps its checks on D, paths from the ports keep
+# their hold checks, and the scan paths into SI, the clock gates and the SRAMs
+# keep all their checks. The scan flush of every chain on the layout's netlist
+# shifts through every flop while their D inputs change, and fails on a lost or
+# changed bit.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+
 # RESETS
 set core_reset_first [get_cells -hierarchical *u_core_reset_sync*stage1*]
 set apb_reset_first [get_cells -hierarchical *u_apb*u_apb_reset_sync*stage1*]

@@ -137,7 +137,7 @@ Chains            Flops of                            Pins
 Shift mode needs the following from the test controller:
 
 - ``test_mode`` and ``scan_en`` at 1 and static for the whole shift. In functional mode both are 0.
-- ``scan_clk`` at up to 100 MHz on one source. It reaches all ten trees through their muxes with unequal insertion, which is harmless because no chain crosses trees.
+- ``scan_clk`` at up to 100 MHz on one source. The layout gives it a tree of its own to the ten muxes, with a delay chain at each, so that every tree's registers see it at about the same time as the core tree's. No chain crosses trees, and the functional ports keep their budgets against the mean ``scan_clk`` arrival in shift mode.
 - ``scan_in`` driven with 4.0 ns of maximum and 1.0 ns of minimum input delay, and ``scan_out`` sampled with 4.0 ns of output delay and a minimum of 0, all from the mean ``scan_clk`` arrival.
 
 Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a constrained mode of the block.

@@ -78,6 +78,7 @@ The core, receive and APB clocks are asynchronous to each other, and the eight r
 The functional mode has ``test_mode`` and ``scan_en`` at 0, and the shift mode has both at 1.
 
 Every clock tree starts at an ``ibuf_clock_mux`` at the top (one core, eight receive, one APB), and ``test_mode`` puts ``scan_clk`` on all ten.
+``scan_clk`` has a tree of its own from its pin to the ten muxes, with a delay chain at each mux, so that in shift mode every tree's registers see it with the core tree's, the tree with the longest insertion.
 Crossings use three schemes only: the Gray-pointer FIFO from receive to core, a four-phase request and acknowledge with held data between APB and core, and ``ibuf_sync`` for resets and single status bits.
 
 No ASAP7 scan flop has an asynchronous reset, so every register is reset synchronously from a synchronizer in its own domain.

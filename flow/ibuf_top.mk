@@ -1,6 +1,6 @@
 TOP_BUILD := build/ibuf_top
 TOP_FLOW := flow/ibuf_top
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_RTL := rtl/ibuf_pkg.sv $(filter-out rtl/ibuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SIGNATURE := flow/scripts/signature.sh
@@ -126,7 +126,8 @@ TOP_TREE_SCRIPTS := $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/scan.tcl
 $(TOP_BUILD)/cts.sig: $(TOP_BUILD)/placed.odb top-force
 	$(top_require)
 	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/placed.odb $(TOP_COMMON) \
-	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_balance.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_TREE_SCRIPTS)
+	  $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/cts_balance.tcl $(TOP_FLOW)/scan_clock.tcl $(TOP_FLOW)/cts_repair.tcl \
+	  $(TOP_TREE_SCRIPTS)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sig
 	$(call TOP_OPENROAD,cts)
@@ -153,14 +154,29 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sig
 	$(call TOP_OPENROAD,route)
 	grep -E 'DRT-0199|DRT-0198' $(TOP_BUILD)/logs/route.log | tail -2
 
+# REPAIR ON THE ROUTED LAYOUT
+# Extraction, then the shift-mode hold endpoints in a session of their own,
+# then the functional repair, the shift-mode delay buffers and the routing of
+# the changed nets.
+$(TOP_BUILD)/eco.sig: $(TOP_BUILD)/routed.odb top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/routed.odb $(TOP_COMMON) $(TOP_SHIFT_SDC) \
+	  $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco_shift.tcl $(TOP_FLOW)/eco.tcl $(TOP_TREE_SCRIPTS)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sig
+	$(call TOP_OPENROAD,extract)
+	$(call TOP_OPENROAD,eco_shift,SDC_FILE=$(TOP_SHIFT_SDC) TOP_SDC_FILE=$(TOP_SHIFT_SDC))
+	$(call TOP_OPENROAD,eco)
+	head -5 $(TOP_BUILD)/reports/eco.rpt
+
 # FILL, OUTPUTS AND PARASITICS
 TOP_CORNERS := slow typical fast
 TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
   $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
 
-$(TOP_BUILD)/final.sig: $(TOP_BUILD)/routed.odb top-force
+$(TOP_BUILD)/final.sig: $(TOP_BUILD)/eco.odb top-force
 	$(top_require)
-	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/routed.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/eco.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
 
 $(TOP_FINAL) &: $(TOP_BUILD)/final.sig
 	$(call TOP_OPENROAD,final)
@@ -198,8 +214,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/klayout.lyt $(TOP_BUILD)/gds.sig
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call TOP_OPENROAD,picture)
 
-.PHONY: top-cts top-groute top-route top-final
+.PHONY: top-cts top-groute top-route top-eco top-final
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/routed.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_FINAL) $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png

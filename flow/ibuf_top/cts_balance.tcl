@@ -2,6 +2,7 @@ set corners {slow fast}
 source flow/scripts/setup.tcl
 source $::env(TOP_FLOW)/scan.tcl
 source $::env(TOP_FLOW)/stage.tcl
+source $::env(TOP_FLOW)/scan_clock.tcl
 open_tree_design $build_dir/tree_main.odb placement
 source $build_dir/tree_loads.tcl
 
@@ -433,6 +434,8 @@ for {set round 0} {$round < 2} {incr round} {
     utl::warn FLW 309 "gates whose registers arrive late: $late"
   }
 }
+
+balance_scan_clock $step_delay $delay_master
 
 detailed_placement -max_displacement {40 40}
 estimate_parasitics -placement

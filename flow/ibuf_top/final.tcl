@@ -1,5 +1,5 @@
 source flow/scripts/setup.tcl
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 
 # FILL
 # Plain fillers only, since decap cells after routing can break spacing to

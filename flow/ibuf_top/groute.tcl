@@ -29,6 +29,22 @@ detailed_placement -max_displacement {40 40}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
+# SECOND REPAIR
+# Legalizing and routing the first round's buffers moved the neighbor bus
+# inputs' hold by up to 28 ps (+10 ps after repair, -18 ps after the
+# incremental route, run top-route-1), so the repair is run once more on the
+# routed wires.
+estimate_parasitics -global_routing
+report_stage groute_round1
+repair_timing -setup -repair_tns 100 -setup_margin 5
+if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10} message]} {
+  utl::warn FLW 603 "second hold repair stopped: $message"
+}
+global_route -start_incremental
+detailed_placement -max_displacement {40 40}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair2.rpt
+
 estimate_parasitics -global_routing
 report_stage groute
 save_stage groute
