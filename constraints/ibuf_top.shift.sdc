@@ -77,9 +77,12 @@ set_output_delay {*}$scan_outside -min 0 $apb_outputs
 # their hold checks, and the scan paths into SI, the clock gates and the SRAMs
 # keep all their checks. The scan flush of every chain on the layout's netlist
 # shifts through every flop while their D inputs change, and fails on a lost or
-# changed bit.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+# changed bit. The synthesized netlist, ahead of the scan swap, has no scan
+# flop, and the exception is then not set.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+  set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}
 
 # RESETS
 set core_reset_first [get_cells -hierarchical *u_core_reset_sync*stage1*]
