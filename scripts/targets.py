@@ -18,7 +18,7 @@ HOLD_BUFFER_PCT = {"ibuf_port": 8.0, "ibuf_top": 10.0}
 IR_DROP_PCT = 2.0                # each rail, partition and top added
 
 SLVT_CELL = re.compile(r"_ASAP7_75t_SL$")
-HOLD_BUFFER = re.compile(r"^hold\d+$")    # repair_timing -hold names its buffers so
+HOLD_BUFFER = re.compile(r"^hold(\d+|_shift_[\d_]+)$")    # repair_timing -hold, and the top's shift-mode repair
 PARTITION = re.compile(r"^u_port\d+$")
 DROP = re.compile(r"^([0-9.]+) %")
 

@@ -8,6 +8,7 @@ source $::env(TOP_FLOW)/stage.tcl
 open_tree_design $build_dir/routed.odb $build_dir/routed.spef
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.10
 report_stage eco_before
 
 set block [ord::get_db_block]
@@ -72,18 +73,18 @@ foreach line $shift_lines {
       set core [$block getCoreArea]
       set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
       set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] eco_shift_$index]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] hold_shift_$index]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set new_net [odb::dbNet_create $block eco_shift_net_$index]
+      set new_net [odb::dbNet_create $block hold_shift_net_$index]
       $bterm disconnect
       $bterm connect $new_net
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $new_net
     } else {
       set pin [get_pins $pattern]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name eco_shift_$index \
-        -net_name eco_shift_net_$index
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name hold_shift_$index \
+        -net_name hold_shift_net_$index
     }
     incr shift_buffers
   }
@@ -158,7 +159,12 @@ foreach name [dict keys $touched] {
 utl::info FLW 975 "[llength $moved] new or changed cells, [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# With nothing changed the routed wires stand as they are.
+if {[llength $moved] > 0 || $destroyed > 0} {
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  utl::info FLW 977 "nothing changed, so nothing is routed again"
+}
 if {![design_is_routed]} {
   utl::error FLW 976 "nets are left unrouted after the repair"
 }
