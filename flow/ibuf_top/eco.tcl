@@ -37,7 +37,39 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # FUNCTIONAL MODE
-repair_timing -setup -repair_tns 100 -setup_margin 0
+# The resizer's buffering follows the global routes, which the routed layout
+# keeps only in part (RSZ-0074 on the neighbor outputs, run top-route-2), so
+# setup is repaired by sizing and threshold swaps only.
+if {[catch {repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal} message]} {
+  utl::warn FLW 978 "setup repair stopped: $message"
+}
+
+# A driver whose net breaks the slew limit takes the SLVT flavour of its cell,
+# which has the same footprint.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set swapped 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set cell [get_property $inst ref_name]
+    if {[regexp {^(.*_ASAP7_75t)_L$} $cell -> base]} {
+      replace_cell $inst [lindex [get_lib_cells */${base}_SL] 0]
+      incr swapped
+    }
+  }
+}
+utl::info FLW 979 "$swapped drivers of nets over the slew limit swapped to SLVT"
+
 if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10} message]} {
   utl::warn FLW 971 "hold repair stopped: $message"
 }
