@@ -155,9 +155,8 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.sig
 	grep -E 'DRT-0199|DRT-0198' $(TOP_BUILD)/logs/route.log | tail -2
 
 # REPAIR ON THE ROUTED LAYOUT
-# Extraction, then the shift-mode hold endpoints in a session of their own,
-# then the functional repair, the shift-mode delay buffers and the routing of
-# the changed nets.
+# Extraction, then a report of the shift-mode hold endpoints in a session of
+# their own, then threshold swaps in functional mode.
 $(TOP_BUILD)/eco.sig: $(TOP_BUILD)/routed.odb top-force
 	$(top_require)
 	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/routed.odb $(TOP_COMMON) $(TOP_SHIFT_SDC) \
@@ -182,13 +181,13 @@ $(TOP_FINAL) &: $(TOP_BUILD)/final.sig
 	$(call TOP_OPENROAD,final)
 
 # GDS
-# The LEF paths in the technology file count from the DEF's folder, so it is
+# The platform has no layout of fakeram_256x128, so the SRAMs stay empty cells
+# in the stream, as the black boxes that sign-off takes them for. The LEF paths in the technology file count from the DEF's folder, so it is
 # written for this build folder; without them the GDS loses its vias. Pins go
 # to datatype 251, which the platform's layer table gives them. The partition's
 # GDS is its own flow's output, and a missing one stops the stream.
 TOP_PORT_GDS ?= build/ibuf_port/final.gds
-TOP_GDS_CELLS := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
-  $(TOP_PLATFORM)/gds/fakeram_256x128.gds
+TOP_GDS_CELLS := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 TOP_LEFS := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(TOP_PLATFORM)/lef/fakeram_256x128.lef
 
@@ -203,7 +202,7 @@ $(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/gds.sig
 	  --lef-files $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS) $(abspath $(TOP_PORT_VIEWS))/ibuf_port.lef
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/klayout.lyt $(TOP_BUILD)/gds.sig
-	klayout -zz -rd design_name=ibuf_top -rd in_def=$(TOP_BUILD)/final.def \
+	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=ibuf_top -rd in_def=$(TOP_BUILD)/final.def \
 	  -rd 'in_files=$(TOP_GDS_CELLS) $(TOP_PORT_GDS)' -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }

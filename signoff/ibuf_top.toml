@@ -10,11 +10,12 @@ gds = "build/ibuf_top/final.gds"
 [vars]
 port_views = "build/ibuf_port/views"
 
+# The platform ships no layout of the SRAM, so it is a black box here: LEF,
+# Liberty and model, and an empty cell in the GDS.
 [[macro]]
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
-gds = "$FLOW_HOME/platforms/asap7/gds/fakeram_256x128.gds"
 model = "tb/fakeram_256x128.v"
 
 [[macro]]
@@ -111,16 +112,17 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "presetn"]
-reason = "the resets are held inactive for the whole shift, and scan may stitch their synchronizers into chains"
-
-[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "presetn"]
 reason = "asynchronous at the pins and synchronized in u_core_reset_sync and u_apb"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rx*_rst_n"]
+to = ["u_port*.rx_rst_n"]
+reason = "each receive reset is wired straight to its partition, which synchronizes it in u_rx_reset_sync; the partition's own sign-off checks that crossing"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -137,3 +139,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the top chains' outputs low and passes the partitions' scan ports through, and the chains are stitched in the layout flow"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the APB interface takes an access up on psel alone, since pready can rise only some cycles later, in the access phase; penable is part of the standard port list"

@@ -1,6 +1,7 @@
 # Hold of the routed top in shift mode, where the scan clock drives every tree
 # and the scan ports count from its mean arrival. The endpoints under the margin
-# go to a list that the repair session reads, since one session holds one mode.
+# go to a list (eco_shift.txt), since the repair session holds the functional
+# mode only.
 set corners {slow fast}
 source flow/scripts/setup.tcl
 source $::env(TOP_FLOW)/stage.tcl

@@ -1,7 +1,9 @@
 read_db $::env(BUILD_DIR)/final.odb
 
-# The supply grid covers the die, so it is left out of the picture.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/Fill cell" visible false
-save_image -width 640 $::env(BUILD_DIR)/reports/final.png
+# Fill and the supply grid, which covers the die, are hidden, so that the
+# cells and signal wires show in a small picture.
+save_image -width 640 \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(BUILD_DIR)/reports/final.png
