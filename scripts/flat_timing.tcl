@@ -99,8 +99,9 @@ set unannotated_report $report_dir/${mode}_${corner}_parasitics.rpt
 set channel [open $unannotated_report w]
 puts $channel $annotation
 close $channel
-# The tree's dummy loads drive no net and count as unannotated, so a driver
-# without a net is left out. A name that can't be looked up still counts.
+# The tree's dummy loads, unused tie cells and unread inputs drive no load and
+# count as unannotated, so a driver whose net has no load, or no net, is left
+# out: such a net has no delay. A name that can't be looked up still counts.
 if {![regexp {Found \d+ unannotated drivers} $annotation]} {
   judge 0 parasitics "annotation report cannot be read"
 } else {
@@ -110,9 +111,21 @@ if {![regexp {Found \d+ unannotated drivers} $annotation]} {
     if {![regexp {^ (\S+)$} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] && ![llength [get_nets -quiet -of_objects $pin]]} {
-      continue
+    set driver [get_pins -quiet $name]
+    if {[llength $driver]} {
+      set nets [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set nets [get_nets -quiet $name]
+    }
+    if {[llength $driver] || [llength [get_ports -quiet $name]]} {
+      if {![llength $nets]} {
+        continue
+      }
+      set loads [concat [get_pins -quiet -of_objects $nets -filter "direction == input"] \
+        [get_ports -quiet -of_objects $nets -filter "direction == output"]]
+      if {![llength $loads]} {
+        continue
+      }
     }
     lappend unannotated $name
   }
