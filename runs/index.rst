@@ -17,6 +17,7 @@ top-cts-2            76dd080     clock tree   +55.6              0         +8.5 
 top-place-fence      none        groute       not judged         n/a       n/a       52,338     not run    not kept
 top-route-1          2ba5bd6     routing      -15.2 (groute)     -15.2     -18.1     0          2,982 *    5,868 cells
 flat-groute-1        2ba5bd6     groute       -28.7 (flat)       n/a       -65.8     n/a        n/a        n/a
+top-route-2          5a8e736     routed       +1.2 (sign-off)    0         -167.2 †  0          61,324 ‡   5,934 cells
 ===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
 
 - ``port-synth-depth``: the partition at ``DESC_DEPTH`` 16, 32 and 48, see *Partition synthesis and descriptor queue depth*.
@@ -27,8 +28,10 @@ flat-groute-1        2ba5bd6     groute       -28.7 (flat)       n/a       -65.8
 - ``top-place-fence``: the same with fences, never committed, that held the bank gaps for the bank units only. The crossbar moved into the 23 um strip below the SRAM row and over the lower partitions' inner edges, and a two-iteration global route overflowed by 52,338, so the fences were dropped.
 - ``top-route-1``: the top through global route with no overflow and into detailed route, which was stopped in its third pass (\* violations at that point), see *Top to global route and detailed route*.
 - ``flat-groute-1``: flat timing of the hierarchy on the global-route database of ``top-route-1`` with estimated parasitics, same record.
+- ``top-route-2``: the top with a scan clock tree, a second repair round at global route and threshold swaps on the routed layout, to GDS and through sign-off (SIGNOFF OPEN), see *Top to the finished layout, with a scan clock tree*. † The receive inputs' functional hold, the tool row of ``signoff/pending``. ‡ DRC markers in the grid's via stacks, in the 266 windows that the deck checked.
 - ``port-route-1``: the partition from synthesis to the finished layout and its full sign-off, see *Partition to the finished layout*.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.
 The scan flush was seen to fail on netlist copies with one scan input cut, one flop moved to the other clock tree, and one scan enable tied low.
+Flat timing's annotation check was seen to fail on a copy of the top's slow SPEF with one loaded net removed (run ``top-route-2``).

@@ -6,44 +6,59 @@ Hammamet-IBUF is the ingress buffer of one quarter of a 32-port 50GbE aggregatio
 
 The routed port partition `ibuf_port` (113.4 x 56.7 um, run `port-route-1`).
 
-![Placed ibuf_top, run top-route-1](doc/ibuf_top_placed.png)
+![Routed ibuf_top, run top-route-2](doc/ibuf_top_layout.png)
 
-The placed top `ibuf_top` (501.66 x 260 um, run `top-route-1`): partitions in grey, SRAMs in blue, top cells coloured by unit. The picture is written by `flow/ibuf_top/picture.py` at placement.
+The routed top `ibuf_top` (501.66 x 260 um, run `top-route-2`): partitions at the north and south edges, the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden.
 
 ## Status
 
-The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (26 checks) on the routed layout of run `port-route-1`, last run on the RTL of commit b6eb367, whose partition netlist is byte-identical to that of the routed layout. The top `ibuf_top` (run `top-route-1`) reached global route with no overflow, and its detailed route was stopped unfinished when the session's time ran out. It has no GDS or sign-off yet, so the design as a whole is not signed off.
+The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (27 checks, signoff 1.6d) on the routed layout of run `port-route-1`, last run on the RTL of commit b6eb367.
+
+The top `ibuf_top` is routed to GDS (run `top-route-2`) but not signed off. `signoff run signoff/ibuf_top.toml` on that layout gave SIGNOFF OPEN: 23 checks passed, and gatesim, ir, drc, slack, clocks and electrical are open. Setup is met in both modes at every corner, LVS, grid, placement, macros, power, equivalence, the RTL match, the bench, coverage and mutants pass, and the failures are listed below and in `signoff/pending`.
+
+The RTL is frozen at commit b6eb367, the RTL from which both layouts were built. A change to `rtl/` from here on needs its own issue and a new run of both levels.
 
 Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`), the RTL, the reference model (`model/`), the top-level testbench (`tb/ibuf_tb.sv`, eight runs), the constraints of both levels in both modes (`constraints/`), and the flows of both levels (`flow/`).
 
-Open:
+Open at the top (run `top-route-2`):
 
-- The top has no finished detailed route, GDS or sign-off. Its detailed route on four threads left 23,732 violations after the first pass and 3,684 after the second, and was stopped in the third at 2,982, after 95 minutes. After global route and repair the flow's estimate misses setup by 15.2 ps on one path (a partition counter read into `u_regs`) and hold by up to 18.1 ps on `nbr_in` inputs into the pass-through stage.
-- Flat timing of the hierarchy (run `flat-groute-1`, on the top's global-route database with estimated parasitics, so a trial) misses setup by 28.7 ps at the `nbr_out` ports and hold by 65.8 ps at the `nbr_in` ports, since the neighbor registers sit about 50 ps from the core mean that their budgets count from. In shift mode it shows hold misses of up to 322 ps on functional paths between the core and APB trees, which have not been looked at. It met the MAC inputs' hold by 48.4 ps.
-- Four SRAM clocks arrive up to 60 ps after their target at FF, so their write inputs take hold buffers (2.3% of the top's cell area in all).
-- The top's target script and the top's scan flush have not run on final netlists. The scan flush passed on the top of the clock-tree stage with the routed partition netlist (37 chains).
-- Receive inputs at the top miss hold by up to 168 ps at SS in the flow's timing. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands in `signoff/pending` as a tool row on the top's functional hold items, which covers any other functional hold miss of the top as well (the `nbr_in` misses above). Flat timing, which sees the receive registers, stands in for it. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
+- Receive inputs miss hold in functional mode by up to 167.2 ps at SS in sign-off. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands as a tool row in `signoff/pending`, which covers every functional hold item of the top, the `nbr_in` misses of 4.5 ps at SS included. Flat timing, which sees the receive registers, met the MAC inputs' hold in run `flat-groute-1`. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
+- In shift mode the receive inputs miss hold by up to 78.5 ps at SS (578 endpoints), since the receive trees see the scan clock later than the core tree once routed. The scan clock tree was balanced on placement estimates.
+- Slew: 161 pins over the 320 ps limit at SS (535.5 ps at worst, in the crossbar), and 30 register clock pins over 60 ps at TT (80.5 ps). The repair stage's SLVT swaps did not bring all of them under the limit.
+- Port buffers: 1,170 top ports reach a partition pin or logic with no buffer between, because the top flow inserts none.
+- Port skew: one pass-through register sits 50.3 ps before the core mean at SS (limit 50 ps).
+- Static IR drop is 2.37% on VDD and 3.18% on VSS in the central band, against 1.5% for the top.
+- Gate-level simulation of the top fails from random starts: the elastic buffer's fill assertion fires at the first clock edge, before the core reset has passed the top's synchronizer into the partitions. The assertion has to wait for the first reset, which is an RTL change and is left for the next round.
+- DRC: the top's grid breaks via spacing and width rules in its via stacks (61,324 markers, V6 spacing most of them, in the 266 windows that the deck checked). Its M5 to M8 and M7 to M8 connections need a wider cut pitch.
+- Core skew over the whole hierarchy misses 100 ps: 111.0 ps at SS in the flow's figure (partitions by their views) and 215.3 ps at SS, 157.3 ps at FF over all 19,407 core registers measured flat on the final netlists (`make targets-top`). The partitions' clock pins, balanced at the clock tree stage, spread by some 40 ps once routed.
+- The widest top channel measures 12.02 um on the final layout (u_port4 to u_port5), against at most 12 um.
+- The hierarchy's IR drop adds to 2.58% on VDD and 3.42% on VSS, against 2%.
+- Flat timing of the hierarchy misses setup by 11.0 ps at SS (a partition's `cfg_ack` into `u_regs`) and hold by 17.9 ps at FF (`u_regs` into a partition's register), both from the core skew between the top's and the partitions' registers, and hold in shift mode by 87.2 ps at SS at the receive inputs.
+- Four SRAM clocks, and at this run all sixteen, arrive 12 to 49 ps after their target at FF, so their inputs take hold buffers (2.57% of the top's cell area in all).
+
+Open elsewhere:
+
 - The R6 scheduling run idles a queue for 3,000 cycles, not the 100,000 of the review case, to stay within the bench's time budget.
 - One mutant survives (an `empty` bit of a restart word in `ibuf_rx_in`), which we judge to change no output. The tool did not prove it.
 - Cell counts are above the specification's estimates (below). The locked cell limits (44,000 and 38,000) are twice those estimates and stand as they are.
-- RTL freeze is not declared yet, because the top has not been through sign-off.
+- `make signoff` has not yet run to its end from a clean checkout. Its steps ran one by one in run `top-route-2`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | setup +14.2 ps, hold +10.2 ps (func), +7.8 ps (shift), all corners | port-route-1 |
-| Core clock, top | 1.0 GHz at SS | setup -15.2 ps, hold -18.1 ps (SS), -16.0 ps (FF) after global route and repair, flow's estimate | top-route-1 (global route) |
+| Core clock, top | 1.0 GHz at SS | setup +1.2 ps (sign-off, both modes, every corner); hold misses at the receive inputs (tool row) and in shift mode | top-route-2 |
 | Cells, partition | 22,000 | 22,295 at synthesis (`DESC_DEPTH` 16) | port-synth-depth |
-| Cells, top | 19,000 | 29,856 at synthesis, 35,413 placed | top-route-1 |
+| Cells, top | 19,000 | 29,536 at synthesis, 39,091 routed | top-route-2 |
 | Segment fill, sustained workload | at least 90% | 99.94% | bench, commit 48f1a0c |
 | Partition utilization | 58%, 2:1 | 58.4% placed, 2:1 | port-route-1 |
-| Core insertion and skew | 600 ps, 100 ps | 450 to 542 ps at SS, skew 92 ps (whole hierarchy, global route) | top-route-1 |
-| Receive insertion and skew | 350 ps, 80 ps | 232 to 263 ps at SS, skew 31 ps (pin to partition registers) | top-route-1 |
-| Top channels | at most 12 um | 11.988 um (floorplan) | top-route-1 |
-| SLVT share | at most 25% of cells | 0.3% (partition) | port-route-1 |
-| Static IR drop | 0.5% partition, 1.5% top | 0.23% (partition) | port-route-1 |
-| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (2 cells), 2.3% top (global route) | port-route-1, top-route-1 |
+| Core insertion and skew | 600 ps, 100 ps | 310 to 525 ps at SS, skew 215.3 ps at SS and 157.3 ps at FF (all core registers, flat, extracted) | top-route-2 |
+| Receive insertion and skew | 350 ps, 80 ps | 246 to 267 ps at SS, skew 21 ps (flat, extracted) | top-route-2 |
+| Top channels | at most 12 um | 11.98 to 12.02 um | top-route-2 |
+| SLVT share | at most 25% of cells | 0.3% (partition), 0.6% (top) | port-route-1, top-route-2 |
+| Static IR drop | 0.5% partition, 1.5% top | 0.23% (partition), 2.37% VDD and 3.18% VSS (top) | port-route-1, top-route-2 |
+| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (2 cells), 2.57% top | port-route-1, top-route-2 |
 
 The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate.
 `runs/index.rst` lists every run.
