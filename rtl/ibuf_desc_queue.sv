@@ -130,13 +130,27 @@ module ibuf_desc_queue
   assign freed_pairs = 6'((free_len + LEN_BITS'(31)) >> 5);
 
   // ASSERTIONS
-  a_pop_not_empty: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  // From a random start the counts hold any value until the first reset, so the checks
+  // wait for it. The flag drives nothing.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_pop_not_empty: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     pop_q |-> queued_count != '0);
 
-  a_done_popped: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_done_popped: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     done_q |-> held_count != queued_count);
 
-  a_push_not_full: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_push_not_full: assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
     push |-> !full);
 
 endmodule

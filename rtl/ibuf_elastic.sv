@@ -187,13 +187,35 @@ module ibuf_elastic
   end
 
   // ASSERTIONS
-  a_rx_fill: assert property (@(posedge rx_clk) disable iff (rx_clear)
+  // From a random start the pointers hold any value until the first reset reaches them,
+  // so each side's checks wait for that side's first clear. The flags drive nothing.
+  logic rx_reset_seen;
+  logic core_reset_seen;
+
+  initial begin
+    rx_reset_seen = 1'b0;
+    core_reset_seen = 1'b0;
+  end
+
+  always @(posedge rx_clk) begin
+    if (rx_clear) begin
+      rx_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_clear) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  a_rx_fill: assert property (@(posedge rx_clk) disable iff (rx_clear || !rx_reset_seen)
     rx_fill <= 6'(EB_DEPTH));
 
-  a_core_fill: assert property (@(posedge core_clk) disable iff (core_clear)
+  a_core_fill: assert property (@(posedge core_clk) disable iff (core_clear || !core_reset_seen)
     core_fill <= pointer_t'(EB_DEPTH));
 
-  a_pop_valid: assert property (@(posedge core_clk) disable iff (core_clear)
+  a_pop_valid: assert property (@(posedge core_clk) disable iff (core_clear || !core_reset_seen)
     read_pop |-> read_valid);
 
 endmodule
