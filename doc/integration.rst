@@ -2,7 +2,7 @@ Integration
 ===========
 
 ``ibuf_top`` is the ingress buffer of eight 50GbE ports, and the switch carries four of them.
-It is a 501.66 x 260 um hard block in ASAP7 with one supply, routed on M1 to M7, with its power mesh on M8 and M9.
+It is a 501.62 x 260 um hard block in ASAP7 with one supply, routed on M1 to M7, with its power mesh on M8 and M9.
 The MAC receive ports enter on the north and south edges, the slot bus and ``nbr_out`` leave on the east edge, and ``nbr_in`` and APB enter on the west edge.
 Port behaviour and registers are specified in *Interface*, and floorplan, clocking and budgets in *Plan*.
 These notes list what the switch top must provide and what it receives.
@@ -171,7 +171,7 @@ Power
 
 The block has one supply, VDD and VSS.
 Its grid is an M8 and M9 mesh over M5 to M7 straps and M1 and M2 rails, and the switch feeds it through bumps.
-We assume one VDD and one VSS bump every 50 um on each axis over the block, about 55 of each, and these positions are given to sign-off as the power sources.
+We assume one VDD and one VSS bump every 50 um on each axis over the block, the two arrays 25 um apart and centred on the die (50 of each), and a 16 um pad for each bump that lands on the M9 straps of its supply under it. Sign-off takes points every 2 um along those straps as the power sources.
 The switch's bump map must provide bumps on that grid, or the grid must be checked again against the real positions.
 
 The static drop limit is 2% of the supply from the bumps to any cell, split as 1.5% for the top and 0.5% for a partition.

@@ -146,14 +146,16 @@ The mirror puts each lower partition's write pins over its own bank pair, which 
 
 The planned die was 548 x 260 um, with a 123.12 um slot for each partition.
 The measured partition is 113.4 um wide, and centring it in the planned slot left 21.72 um channels against the 12 um limit.
-The die width therefore follows the measured outline: four partitions, three channels of 222 sites and an edge of 112 sites at the west and east, so every partition edge stays on the site grid.
+The die width therefore follows the measured outline: four partitions, three channels and an edge of 112 sites (6.048 um) at the west and east.
+``place_macro`` puts a block on the 0.048 um grid of its pins, and with a partition 113.4 um wide a channel can then be 11.976 or 12.024 um, so the channels are 11.976 um.
+With 222 sites (11.988 um) the blocks were moved up to 12.024 um apart (run top-route-2).
 
 ==========================================  =========================================  ============
 Check                                       Sum                                        Result, um
 ==========================================  =========================================  ============
-width, 4 partitions, 3 channels, 2 edges    4 x 113.40 + 3 x 11.988 + 2 x 6.048         501.66
+width, 4 partitions, 3 channels, 2 edges    4 x 113.40 + 3 x 11.976 + 2 x 6.048         501.62
 height, 2 partitions, band, 2 edges         2 x 56.70 + 134.6 + 2 x 6                   260.00
-die                                                                                    501.66 x 260
+die                                                                                    501.62 x 260
 ==========================================  =========================================  ============
 
 The floorplan script computes the width from the partition's LEF, so a resized partition resizes the die with the same channels.
@@ -470,15 +472,18 @@ The top carries the whole block's current from the bumps and feeds the SRAMs, at
 Level      Grid
 =========  ===============================================================================
 partition  M1 and M2 rails, M5 and M6 straps, VDD and VSS pins on M6
-top        M1 and M2 rails, M5 and M6 straps in the band and channels, M5 straps over the
-           SRAMs' M4 supply stripes, M7 only for vias into the partitions' M6 pins,
-           M8 and M9 mesh
-bumps      one VDD and one VSS bump every 50 um on each axis, given to sign-off as the
-           power sources (about 55 of each over the die)
+top        M1 and M2 rails, M5, M6 and M7 straps in the band and channels, M5 straps over
+           the SRAMs' M4 supply stripes, M7 straps onto the partitions' M6 pins, M8 and M9
+           mesh of 1.8 um straps at a 6 um pitch for each supply
+bumps      one VDD and one VSS bump every 50 um on each axis, the two arrays 25 um apart
+           and centred on the die (50 of each), each a 16 um pad on the M9 straps of its
+           supply, given to sign-off as points every 2 um along those straps
 =========  ===============================================================================
 
-No power figure for the logic exists yet.
-The first static analysis uses the activity of the sustained workload run and checks the strap pitches chosen in the grid scripts.
+The first grid (1.6 um mesh straps at a 10 um pitch, M5 stacked straight to M8 in the band, one source point a bump) dropped 2.37% on VDD and 3.18% on VSS in sign-off (run top-route-2).
+Most of the loss was in the M8 and M9 mesh and at the single feed point of each bump.
+The stacks from M5 to M8 also left M6 pads taller than the deck's 0.64 um and V6 cuts closer than 45 nm.
+An analysis of the same routed layout with the present grid and bump model gave 1.21% on VSS, where the worst point lies in the fenced pass-through stage under the SRAM row.
 
 Open points
 -----------

@@ -15,32 +15,46 @@ module scan_flush_top_tb;
 
   // DUT
   // Shift mode: test_mode puts scan_clk on all ten trees and scan_en selects the scan inputs.
-  // The functional clocks stay low and every reset stays released.
+  // The functional clocks stay low and every reset stays released. The functional data
+  // inputs take new random values with every shift, because no chain may depend on them
+  // while scan_en is high (the shift constraints drop their hold checks for that reason).
+  localparam int RX_BITS = 136;
+  localparam int NOISE_BITS = 8 * RX_BITS + 520 + 1 + 47;
+  localparam int NOISE_WORDS = (NOISE_BITS + 31) / 32;
   logic shift_clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
+  logic [32*NOISE_WORDS-1:0] noise = '0;
+  integer noise_seed = 7;
+  logic [8*RX_BITS-1:0] rx_noise;
+  logic [519:0] nbr_noise;
+  logic credit_noise;
+  logic [46:0] apb_noise;
+
+  assign {apb_noise, credit_noise, nbr_noise, rx_noise} = noise[NOISE_BITS-1:0];
 
   ibuf_top dut (
     .core_clk(1'b0), .core_rst_n(1'b1),
-    .rx0_clk(1'b0), .rx0_rst_n(1'b1), .rx0_data('0), .rx0_valid(1'b0), .rx0_sop(1'b0), .rx0_eop(1'b0),
-    .rx0_empty('0), .rx0_error(1'b0),
-    .rx1_clk(1'b0), .rx1_rst_n(1'b1), .rx1_data('0), .rx1_valid(1'b0), .rx1_sop(1'b0), .rx1_eop(1'b0),
-    .rx1_empty('0), .rx1_error(1'b0),
-    .rx2_clk(1'b0), .rx2_rst_n(1'b1), .rx2_data('0), .rx2_valid(1'b0), .rx2_sop(1'b0), .rx2_eop(1'b0),
-    .rx2_empty('0), .rx2_error(1'b0),
-    .rx3_clk(1'b0), .rx3_rst_n(1'b1), .rx3_data('0), .rx3_valid(1'b0), .rx3_sop(1'b0), .rx3_eop(1'b0),
-    .rx3_empty('0), .rx3_error(1'b0),
-    .rx4_clk(1'b0), .rx4_rst_n(1'b1), .rx4_data('0), .rx4_valid(1'b0), .rx4_sop(1'b0), .rx4_eop(1'b0),
-    .rx4_empty('0), .rx4_error(1'b0),
-    .rx5_clk(1'b0), .rx5_rst_n(1'b1), .rx5_data('0), .rx5_valid(1'b0), .rx5_sop(1'b0), .rx5_eop(1'b0),
-    .rx5_empty('0), .rx5_error(1'b0),
-    .rx6_clk(1'b0), .rx6_rst_n(1'b1), .rx6_data('0), .rx6_valid(1'b0), .rx6_sop(1'b0), .rx6_eop(1'b0),
-    .rx6_empty('0), .rx6_error(1'b0),
-    .rx7_clk(1'b0), .rx7_rst_n(1'b1), .rx7_data('0), .rx7_valid(1'b0), .rx7_sop(1'b0), .rx7_eop(1'b0),
-    .rx7_empty('0), .rx7_error(1'b0),
+    .rx0_clk(1'b0), .rx0_rst_n(1'b1), .rx0_data(rx_noise[127:0]), .rx0_valid(rx_noise[128]), .rx0_sop(rx_noise[129]),
+    .rx0_eop(rx_noise[130]), .rx0_empty(rx_noise[134:131]), .rx0_error(rx_noise[135]),
+    .rx1_clk(1'b0), .rx1_rst_n(1'b1), .rx1_data(rx_noise[263:136]), .rx1_valid(rx_noise[264]), .rx1_sop(rx_noise[265]),
+    .rx1_eop(rx_noise[266]), .rx1_empty(rx_noise[270:267]), .rx1_error(rx_noise[271]),
+    .rx2_clk(1'b0), .rx2_rst_n(1'b1), .rx2_data(rx_noise[399:272]), .rx2_valid(rx_noise[400]), .rx2_sop(rx_noise[401]),
+    .rx2_eop(rx_noise[402]), .rx2_empty(rx_noise[406:403]), .rx2_error(rx_noise[407]),
+    .rx3_clk(1'b0), .rx3_rst_n(1'b1), .rx3_data(rx_noise[535:408]), .rx3_valid(rx_noise[536]), .rx3_sop(rx_noise[537]),
+    .rx3_eop(rx_noise[538]), .rx3_empty(rx_noise[542:539]), .rx3_error(rx_noise[543]),
+    .rx4_clk(1'b0), .rx4_rst_n(1'b1), .rx4_data(rx_noise[671:544]), .rx4_valid(rx_noise[672]), .rx4_sop(rx_noise[673]),
+    .rx4_eop(rx_noise[674]), .rx4_empty(rx_noise[678:675]), .rx4_error(rx_noise[679]),
+    .rx5_clk(1'b0), .rx5_rst_n(1'b1), .rx5_data(rx_noise[807:680]), .rx5_valid(rx_noise[808]), .rx5_sop(rx_noise[809]),
+    .rx5_eop(rx_noise[810]), .rx5_empty(rx_noise[814:811]), .rx5_error(rx_noise[815]),
+    .rx6_clk(1'b0), .rx6_rst_n(1'b1), .rx6_data(rx_noise[943:816]), .rx6_valid(rx_noise[944]), .rx6_sop(rx_noise[945]),
+    .rx6_eop(rx_noise[946]), .rx6_empty(rx_noise[950:947]), .rx6_error(rx_noise[951]),
+    .rx7_clk(1'b0), .rx7_rst_n(1'b1), .rx7_data(rx_noise[1079:952]), .rx7_valid(rx_noise[1080]), .rx7_sop(rx_noise[1081]),
+    .rx7_eop(rx_noise[1082]), .rx7_empty(rx_noise[1086:1083]), .rx7_error(rx_noise[1087]),
     .slot_data(), .slot_valid(), .slot_sop(), .slot_eop(), .slot_class(), .slot_port(), .slot_bytes(),
-    .slot_credit(1'b0), .nbr_in('0), .nbr_out(),
-    .pclk(1'b0), .presetn(1'b1), .psel(1'b0), .penable(1'b0), .pwrite(1'b0), .paddr('0), .pwdata('0),
+    .slot_credit(credit_noise), .nbr_in(nbr_noise), .nbr_out(),
+    .pclk(1'b0), .presetn(1'b1), .psel(apb_noise[0]), .penable(apb_noise[1]), .pwrite(apb_noise[2]),
+    .paddr(apb_noise[14:3]), .pwdata(apb_noise[46:15]),
     .prdata(), .pready(), .pslverr(),
     .scan_clk(shift_clk), .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
   );
@@ -96,6 +110,9 @@ module scan_flush_top_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         observed[chain][edge_count] = scan_out[chain];
         scan_in[chain] = edge_count < length[chain] + margin ? pattern[chain][edge_count] : 1'b0;
+      end
+      for (int word = 0; word < NOISE_WORDS; word++) begin
+        noise[32*word +: 32] = $random(noise_seed);
       end
       #SHIFT_HALF_NS shift_clk = 1'b1;
       #SHIFT_HALF_NS shift_clk = 1'b0;

@@ -64,6 +64,68 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -tree_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 60 \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -repair_clock_nets
+
+# LONG LEAVES
+# The builder left a dozen leaf nets of 50 to 75 um (half perimeter of the
+# registers), whose far registers saw up to 80 ps of clock slew at TT against
+# the limit of 60 ps (run top-route-2). A leaf over 40 um is split at its
+# median x: a second buffer of the same kind, fed from the same net, drives
+# the eastern half from its centre, and the first moves to the western half.
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set split 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  if {$driver eq "NULL" || [llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex [[[lindex $sink 1] getInst] getLocation] 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= [ord::microns_to_dbu 40.0]} {
+    continue
+  }
+  set sorted [lmap sink [lsort -integer -index 0 $sinks] {lindex $sink 1}]
+  set half [expr {[llength $sorted] / 2}]
+  set west [lrange $sorted 0 [expr {$half - 1}]]
+  set east [lrange $sorted $half end]
+  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  set east_net [odb::dbNet_create $block [$net getName]_split]
+  $east_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $east_net
+  foreach iterm $east {
+    $iterm disconnect
+    $iterm connect $east_net
+  }
+  $buffer setLocation {*}[centroid $east]
+  $buffer setPlacementStatus PLACED
+  $driver setLocation {*}[centroid $west]
+  incr split
+}
+utl::info FLW 302 "$split leaf nets over 40 um split in two"
+
 detailed_placement -max_displacement {40 40}
 save_stage tree_main
 

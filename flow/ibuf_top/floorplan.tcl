@@ -68,16 +68,17 @@ foreach chain {32 33 34 35 36} {
 
 # DIE AND ROWS
 # The die is set by the partition's outline: four partitions in a row with
-# three channels of 222 sites (11.988 um, inside the 12 um limit) and an edge
-# margin of 112 sites (6.048 um) at the west and east, so every partition
-# edge stays on the site grid. The height is set by the two partition rows
+# three channels of 11.976 um and an edge margin of 6.048 um at the west and
+# east. place_macro moves a block up onto the 0.048 um grid of its pins, and a
+# partition is 113.4 um wide, so a channel can be 11.976 or 12.024 um, and
+# only the first keeps inside the 12 um limit. The height is set by the two partition rows
 # and the band of SRAMs between them (see the plan's die derivation).
 # The core keeps four rows off the die edge, so the outer rails stay inside it.
 set partition_master [[ord::get_db] findMaster ibuf_port]
 set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
 set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
 set site_width 0.054
-set channel [expr {222 * $site_width}]
+set channel 11.976
 set side_margin [expr {112 * $site_width}]
 set edge_margin 6.0
 set die_width [expr {4 * $partition_width + 3 * $channel + 2 * $side_margin}]
@@ -101,7 +102,7 @@ proc find_instances {master_name} {
 }
 
 # PARTITIONS
-# The partitions stand in two rows of four, 11.988 um apart. Their outer edges
+# The partitions stand in two rows of four, 11.976 um apart. Their outer edges
 # stay 6 um from the north and south die edges. The upper row is in R0. The
 # lower row is turned by R180, which faces its inner edge to the band and puts
 # its write pins over its own bank pair.
@@ -112,13 +113,24 @@ foreach inst [find_instances ibuf_port] {
   if {![regexp {^u_port(\d)$} [$inst getName] -> port]} {
     utl::error FLW 9 "unexpected partition instance [$inst getName]"
   }
-  set x [expr {$side_margin + ($port % 4) * $slot_pitch}]
+  set x [format %.3f [expr {$side_margin + ($port % 4) * $slot_pitch}]]
   if {$port < 4} {
     place_macro -macro_name [$inst getName] -orientation R0 \
       -location [list $x [expr {$die_height - $edge_margin - $partition_height}]]
   } else {
     place_macro -macro_name [$inst getName] -orientation $lower_orient \
       -location [list $x $edge_margin]
+  }
+}
+
+foreach row {{0 1 2 3} {4 5 6 7}} {
+  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+    set left_box [[[ord::get_db_block] findInst u_port$left] getBBox]
+    set right_box [[[ord::get_db_block] findInst u_port$right] getBBox]
+    set gap [ord::dbu_to_microns [expr {[$right_box xMin] - [$left_box xMax]}]]
+    if {$gap > 12.0} {
+      utl::error FLW 13 [format "channel between u_port%d and u_port%d is %.3f um" $left $right $gap]
+    }
   }
 }
 

@@ -19,7 +19,10 @@ report_stage groute_first
 # REPAIR
 # Wires on real layers move the slack by a few picoseconds, so setup and hold
 # are repaired once more, and the moved cells are routed again.
-repair_design
+# Design repair keeps a fifth of the slew and load limits in reserve, because
+# 161 pins came out over the 320 ps slew limit at SS on the extracted layout
+# of run top-route-2, where repair here had left none.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 10
 if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10} message]} {
   utl::warn FLW 602 "hold repair stopped: $message"

@@ -75,12 +75,24 @@ global_placement -timing_driven -density 0.45
 # pins to the east pins. The clock tree stage orders them again by the tree.
 stitch_top_chains place_order
 
+# PORT BUFFERS
+# Every data port meets a buffer at the die edge, so the switch top sees one
+# small load or driver on each pin. buffer_ports leaves out the clock inputs
+# and the inputs under case analysis, so test_mode gets its buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set test_mode_pin [lindex [[$block findBTerm test_mode] getBPins] 0]
+set test_mode_box [lindex [$test_mode_pin getBoxes] 0]
+insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_input_buffer \
+  -location [list [ord::dbu_to_microns [$test_mode_box xMin]] [ord::dbu_to_microns [$test_mode_box yMin]]]
+
 estimate_parasitics -placement
 report_worst_slack -max > $reports/place_global.rpt
 
 # REPAIR
+# The 2,025 port buffers took the top past the 60% utilization that setup
+# repair was first held to, so it may now fill 70%.
 repair_design
-repair_timing -setup -setup_margin 0.0 -max_utilization 60
+repair_timing -setup -setup_margin 0.0 -max_utilization 70
 
 # Repair buffers join no group. One that repair put inside a fence (on a scan
 # or port wire) could not legalize there, so it joins that fence's group.
