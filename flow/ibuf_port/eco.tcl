@@ -28,5 +28,27 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_pa
     utl::info FLW 960 "$name to ${base}_SL"
   }
 }
+# PATH SWAP
+# After the register swaps, every cell on a path still under zero slack takes
+# its SLVT flavour. The elastic buffer's read pointer drives the row select
+# through six buffers, and that path stayed 3.8 ps short after the register
+# swaps alone (the rebuild with the assertion flags of the elastic buffer).
+foreach round {1 2} {
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set cell [get_property $inst ref_name]
+      if {[regexp {^(.*_ASAP7_75t)_L$} $cell -> base]} {
+        replace_cell $inst [lindex [get_lib_cells */${base}_SL] 0]
+        utl::info FLW 961 "[get_full_name $inst] to ${base}_SL"
+      }
+    }
+  }
+}
+
 report_stage eco
 save_stage eco
