@@ -871,6 +871,7 @@ module ibuf_tb;
 
   task automatic test_tail();
     int lengths [6] = '{64, 65, 127, 128, 1000, 2000};
+    int long_lengths [4] = '{1490, 1515, 1536, 1504};
 
     // Held queues, so every admission is exact
     set_quantum(1, 0);
@@ -881,6 +882,13 @@ module ibuf_tb;
     set_threshold(2, CLASS_LOW, 1000);
     set_ring_split(3, 128);
     set_threshold(3, CLASS_LOW, 300);
+
+    // Every counter one event short of bit 16
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < NUM_COUNTERS; k++) begin
+        reg_write(port_reg(p, COUNTER_INDEX[k]), 32'h0000_FFFF);
+        scoreboard.ports[p].base[k] = 32'h0000_FFFF;
+      end
     enable_block();
 
     // Port 0 high ring one word under its threshold, then errored and long frames
@@ -945,6 +953,11 @@ module ibuf_tb;
     scoreboard.ports[5].default_class = 1'b1;
     for (int i = 0; i < 24; i++) send(5, new_frame(5, 64 + 9 * i, i % 3 != 0, i % 8, 1'b0));
 
+    // Port 0 with a PCP map in which every pair of neighbouring PCP values differs
+    reg_write(port_reg(0, PREG_PCP_MAP), 32'h96);
+    scoreboard.ports[0].pcp_map = 8'h96;
+    for (int i = 0; i < 16; i++) send(0, new_frame(0, 64 + 11 * i, 1'b1, i % 8, 1'b0));
+
     // Errored, short and long frames mixed with good ones while the rings move
     gap_min[4] = 0;
     gap_max[4] = 4;
@@ -957,6 +970,28 @@ module ibuf_tb;
       endcase
     end
     wait_ports_idle();
+
+    // Port 0 alone with frames of 94 to 96 words, which are good and stored whole. While each is
+    // written, RING_FILL counts it in its own ring only (PCP 0 is low and PCP 1 high in map 0x96).
+    foreach (long_lengths[i]) begin
+      logic [31:0] fill;
+      int own;
+      int other;
+      bit high = i % 2 == 1;
+
+      wait_quiet(50, 5000);
+      send(0, new_frame(0, long_lengths[i], 1'b1, high, 1'b0));
+      do @(posedge rx_clk[0]); while (tx_current[0] == null || tx_word[0] != 24);
+      reg_read(port_reg(0, PREG_RING_FILL), fill);
+      own = high ? fill[25:16] : fill[9:0];
+      other = high ? fill[9:0] : fill[25:16];
+      if (other != 0 || own == 0 || own % 2 != 0 || own > ring_words_of(long_lengths[i]))
+        fail($sformatf("RING_FILL %08h while port 0 writes a %0d-byte frame of class %0d", fill, long_lengths[i], high));
+      wait_ports_idle();
+    end
+    wait_quiet(50, 5000);
+    reg_write(port_reg(0, PREG_PCP_MAP), PCP_MAP_RESET);
+    scoreboard.ports[0].pcp_map = PCP_MAP_RESET;
 
     // Tail drop under load: every port at line rate with low thresholds
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -1055,6 +1090,7 @@ module ibuf_tb;
     logic [31:0] data;
     bit error;
     logic [31:0] counted;
+    int quick_enables = 0;
 
     enable_block();
     set_threshold(2, CLASS_HIGH, 99);
@@ -1174,6 +1210,48 @@ module ibuf_tb;
     expect_reg(port_reg(0, PREG_RX_FRAMES), 0, "RX_FRAMES with ENABLE clear after a core reset");
     enable_block();
     wait_cycles(1000);
+    wait_ports_idle();
+
+    // Core resets of five cycles with the receive ports idle and a write of ENABLE under way, so that
+    // ENABLE may be set within a few cycles of the reset's end. Each round first moves the elastic
+    // buffer of port 0 by a few words. No word written before the reset may reach a ring after it.
+    wait_quiet(50, 5000);
+    core_reset(20);
+    for (int round = 0; round < 3; round++) begin
+      send(0, class_frame(0, 80 + 48 * round, round % 2 == 1));
+      wait_ports_idle();
+      wait_quiet(50, 5000);
+      fork
+        apb_access(1'b1, REG_CTRL, 32'h1, data, error);
+        begin
+          @(posedge pclk);
+          #1;
+          @(posedge core_clk);
+          core_rst_n <= 1'b0;
+          enable_state = ENABLE_OFF;
+          credit_tracking = 1'b0;
+          repeat (5) @(posedge core_clk);
+          core_rst_n <= 1'b1;
+        end
+      join
+      wait_cycles(RESET_SETTLE_CYCLES);
+      wait_apb_sees_core();
+      settle_core_reset();
+      reg_read(REG_CTRL, data);
+      if (data == 1) begin
+        quick_enables++;
+        enable_state = ENABLE_ON;
+        expect_idle = 1'b0;
+        credit_balance = credit_init_shadow;
+        credit_tracking = 1'b1;
+      end else begin
+        enable_block();
+      end
+      wait_cycles(200);
+    end
+    $display("ENABLE written across a short core reset took effect after it in %0d of 3 rounds", quick_enables);
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int i = 0; i < 4; i++) send(p, class_frame(p, 64 + 40 * i, (p + i) % 2 == 1));
     wait_ports_idle();
   endtask
 
