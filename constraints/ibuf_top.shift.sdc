@@ -38,7 +38,8 @@ set_output_delay {*}$scan_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
-# The functional ports keep their functional budgets against the scan clock.
+# The functional ports keep their functional budgets against the scan clock, so that
+# their hold checks stay as strict as in functional mode.
 foreach port {0 1 2 3 4 5 6 7} {
   set rx_inputs [get_ports "rx${port}_data\[*\] rx${port}_valid rx${port}_sop rx${port}_eop rx${port}_empty\[*\] rx${port}_error"]
   set_input_delay {*}$scan_outside -max 1150 $rx_inputs
@@ -72,25 +73,15 @@ set_output_delay {*}$scan_outside -min 0 $apb_outputs
 # while the chains shift, and their hold checks are dropped in this mode. The
 # trees that shift mode joins, such as the APB tree and the core tree, differ
 # there by some 360 ps (global route of run top-route-1), and no scan path
-# crosses between them. Setup keeps its checks on D, paths from the ports other
-# than the MAC inputs keep their hold checks, and the scan paths into SI, the
-# clock gates and the SRAMs keep all their checks. The scan flush of every chain on the layout's netlist
+# crosses between them. Setup keeps its checks on D, paths from the ports keep
+# their hold checks, and the scan paths into SI, the clock gates and the SRAMs
+# keep all their checks. The scan flush of every chain on the layout's netlist
 # shifts through every flop while their D inputs change, and fails on a lost or
 # changed bit. The synthesized netlist, ahead of the scan swap, has no scan
 # flop, and the exception is then not set.
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 if {[llength $scan_flops] > 0} {
   set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-}
-
-# The MAC inputs go only to each partition's receive input register, whose scan
-# flops load SI in this mode, so their hold checks are dropped too. The receive
-# trees take scan_clk after the core tree, which left these checks up to 78.5 ps
-# short at SS (run top-route-2) on paths that carry nothing while the chains
-# shift. The scan flush drives new random values on every MAC input at each
-# shift and checks every chain bit for bit.
-foreach port {0 1 2 3 4 5 6 7} {
-  set_false_path -hold -from [get_ports "rx${port}_data\[*\] rx${port}_valid rx${port}_sop rx${port}_eop rx${port}_empty\[*\] rx${port}_error"]
 }
 
 # RESETS

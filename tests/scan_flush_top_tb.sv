@@ -17,7 +17,7 @@ module scan_flush_top_tb;
   // Shift mode: test_mode puts scan_clk on all ten trees and scan_en selects the scan inputs.
   // The functional clocks stay low and every reset stays released. The functional data
   // inputs take new random values with every shift, because no chain may depend on them
-  // while scan_en is high (the shift constraints drop their hold checks for that reason).
+  // while scan_en is high.
   localparam int RX_BITS = 136;
   localparam int NOISE_BITS = 8 * RX_BITS + 520 + 1 + 47;
   localparam int NOISE_WORDS = (NOISE_BITS + 31) / 32;
