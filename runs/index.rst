@@ -20,6 +20,7 @@ flat-groute-1        2ba5bd6     groute       -28.7 (flat)       n/a       -65.8
 top-route-2          5a8e736     routed       +1.2 (sign-off)    0         -167.2 †  0          61,324 ‡   5,934 cells
 port-route-2         43bbf86     routed       +9.3 (sign-off)    0         +9.5      0          0          3,852 (62%)
 top-route-3          3d4180d     routed       +1.5 (flow)        0         -3.8      0          0 (route)  6,222 cells at groute
+make-signoff-1       59e01c7     sign-off     +1.2 (sign-off)    0         -167.2 †  0          61,324 ‡   as top-route-2
 ===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
 
 - ``port-synth-depth``: the partition at ``DESC_DEPTH`` 16, 32 and 48, see *Partition synthesis and descriptor queue depth*.
@@ -32,6 +33,7 @@ top-route-3          3d4180d     routed       +1.5 (flow)        0         -3.8 
 - ``flat-groute-1``: flat timing of the hierarchy on the global-route database of ``top-route-1`` with estimated parasitics, same record.
 - ``top-route-2``: the top with a scan clock tree, a second repair round at global route and threshold swaps on the routed layout, to GDS and through sign-off (SIGNOFF OPEN), see *Top to the finished layout, with a scan clock tree*. † The receive inputs' functional hold, the tool row of ``signoff/pending``. ‡ DRC markers in the grid's via stacks, in the 266 windows that the deck checked.
 - ``port-route-1``: the partition from synthesis to the finished layout and its full sign-off, see *Partition to the finished layout*.
+- ``make-signoff-1``: ``make signoff`` from a clean checkout of commit 59e01c7, both levels to GDS and every check, see *make signoff from a clean checkout*.
 - ``top-route-3``: the top with a new grid and bump model, port buffers, narrower channels, split clock leaves and a slew reserve, see *Top with a new grid, bump model and port buffers*.
 - ``port-route-2``: the partition rebuilt from synthesis after the assertion change of commit 43e171b, with path cells swapped to SLVT on the routed layout, SIGNOFF PASS (26 checks), see *Partition rebuilt after the assertion change*.
 
