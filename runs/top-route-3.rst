@@ -69,3 +69,54 @@ core skew, SS / FF                                         216.3 / 176.3 ps
 ========================================  ===============  ===============
 
 In shift mode the flow's own report lists 7 endpoints under 5 ps of hold (-6.6 ps at worst, ``u_apb/held_wdata[16]``); the flow leaves the MAC inputs out of that report.
+
+Sign-off
+--------
+
+``signoff run signoff/ibuf_top.toml --record`` (signoff 1.6d) on this layout first gave SIGNOFF FAIL with 23 checks passed, because four rows of ``signoff/pending`` now had nothing under them (port buffers, port skew, IR drop, DRC) and one neighbor output missed setup by 0.4 ps with no row.
+The rows were removed, the new miss was listed, and the run was repeated.
+
+==============  ======================================  ======================================
+Check           ``top-route-2``                         ``top-route-3``
+==============  ======================================  ======================================
+drc             61,324 markers in the grid's stacks     pass (266 windows)
+ir              2.37% VDD, 3.18% VSS                    pass, 1.29% VDD, 1.18% VSS
+port buffers    1,170 ports without a buffer            pass
+port skew       50.3 ps against 50                      pass
+slew            161 pins over at SS (535.5 ps)          54 pins over at SS (492.7 ps)
+clock slew      30 pins over 60 ps at TT (80.5 ps)      59 pins over (189.9 ps, bank pair 2)
+setup           +1.2 ps at SS                           -0.4 ps at SS (``nbr_out[488]``)
+hold, func      -167.2 ps at SS (tool row)              -140.0 ps at SS (tool row)
+hold, shift     -78.5 ps at SS, 578 endpoints           -64.1 ps at SS, 525 endpoints
+gatesim         ``ibuf_elastic`` fill check             ``ibuf_rx_in`` line 89 check
+power           143.75 mW                               145.11 mW
+==============  ======================================  ======================================
+
+The gate-level runs still fail from random starts, now on the receive input check of ``ibuf_rx_in``, an immediate assertion inside a clocked block with no reset condition, which the first round of the change did not cover.
+The clock slew misses are all on bank pair 2's read clock trees, whose leaf buffers stand up to 50 um east of their registers (``clkbuf_4_10__f_u_bank_p2_b1/read_clk`` at x = 333.4 um for registers from 282 um).
+
+The repeated run gave SIGNOFF OPEN: 25 checks passed, and gatesim, slack, clocks and electrical are open, all under rows of ``signoff/pending``.
+
+Own checks
+----------
+
+The scan flush of all 37 chains passed on the final netlists (``make scan-flush-top``, 165 s), now with random values on every data input at each shift.
+Flat timing of the hierarchy (``make flat-timing``):
+
+==========  ====================  ====================  ===============================================
+Mode        SS                    FF                    Worst path
+==========  ====================  ====================  ===============================================
+func setup  -2.1 ps               +174.1 ps             ``nbr_out[488]``
+func hold   -3.8 ps               -9.8 ps               SRAM into read data (SS), ``u_regs`` into
+                                                        ``u_port4`` (FF)
+shift hold  -80.2 ps              -37.4 ps              ``rx6_data`` into ``u_port6``
+==========  ====================  ====================  ===============================================
+
+The target script (``make targets-top``): channels 11.98 um, SLVT 0.2%, hold buffers 5.06% pass; core insertion up to 630.0 ps at SS and core skew 314.3 ps at SS and 248.6 ps at FF fail.
+
+Next
+----
+
+- Hold the clock buffers in place after the tree, and find why bank pair 2's read clock trees route so long, since they set the skew, the clock slew misses and most of the hold buffers.
+- Give ``ibuf_rx_in``'s receive input check the same wait for the first reset, then rebuild both levels.
+- Balance the scan clock's receive trees on routed wires for the shift hold at the MAC inputs.

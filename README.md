@@ -14,27 +14,23 @@ The routed top `ibuf_top` (501.62 x 260 um, run `top-route-3`): partitions at th
 
 The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (26 checks, signoff 1.6d) on the routed layout of run `port-route-2`, built from the RTL of commit 43e171b.
 
-The top `ibuf_top` is routed to GDS again in run `top-route-3` (new grid and bump model, port buffers, 11.976 um channels, split clock leaves, slew reserve), whose sign-off is recorded in `runs/top-route-3.rst`. The figures below are those of run `top-route-2` unless a row names `top-route-3`. The top is not signed off. `signoff run signoff/ibuf_top.toml` on that layout gave SIGNOFF OPEN: 23 checks passed, and gatesim, ir, drc, slack, clocks and electrical are open. Setup is met in both modes at every corner, LVS, grid, placement, macros, power, equivalence, the RTL match, the bench, coverage and mutants pass, and the failures are listed below and in `signoff/pending`.
+The top `ibuf_top` is routed to GDS in run `top-route-3` (new grid and bump model, port buffers, 11.976 um channels, split clock leaves, slew reserve at global route) but not signed off. `signoff run signoff/ibuf_top.toml` on that layout gave SIGNOFF OPEN: 25 checks passed, and gatesim, slack, clocks and electrical are open. DRC, static IR drop (1.29% on VDD, 1.18% on VSS), port buffers, port skew, LVS, grid, routing, placement, macros, power (145.1 mW), equivalence, the RTL match, crossings, the bench, coverage and mutants pass. The failures are listed below and in `signoff/pending`.
 
 The RTL was frozen at commit b6eb367. One change followed, for a failing sign-off check: the assertions of the elastic buffer and the descriptor queue wait for their side's first reset (commit 43e171b), because the top's gate-level runs from random starts fired them before the core reset had reached the partitions (run `top-route-2`). A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
 
 Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`), the RTL, the reference model (`model/`), the top-level testbench (`tb/ibuf_tb.sv`, eight runs), the constraints of both levels in both modes (`constraints/`), and the flows of both levels (`flow/`).
 
-Open at the top (run `top-route-2`):
+Open at the top (run `top-route-3`):
 
-- Receive inputs miss hold in functional mode by up to 167.2 ps at SS in sign-off. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands as a tool row in `signoff/pending`, which covers every functional hold item of the top, the `nbr_in` misses of 4.5 ps at SS included. Flat timing, which sees the receive registers, met the MAC inputs' hold in run `flat-groute-1`. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
-- In shift mode the receive inputs miss hold by up to 78.5 ps at SS (578 endpoints), since the receive trees see the scan clock later than the core tree once routed. The scan clock tree was balanced on placement estimates.
-- Slew: 161 pins over the 320 ps limit at SS (535.5 ps at worst, in the crossbar), and 30 register clock pins over 60 ps at TT (80.5 ps). The repair stage's SLVT swaps did not bring all of them under the limit.
-- Port buffers: 1,170 top ports reach a partition pin or logic with no buffer between, because the top flow inserts none.
-- Port skew: one pass-through register sits 50.3 ps before the core mean at SS (limit 50 ps).
-- Static IR drop is 2.37% on VDD and 3.18% on VSS in the central band, against 1.5% for the top.
-- Gate-level simulation of the top fails from random starts: the elastic buffer's fill assertion fires at the first clock edge, before the core reset has passed the top's synchronizer into the partitions. The assertion has to wait for the first reset, which is an RTL change and is left for the next round.
-- DRC: the top's grid breaks via spacing and width rules in its via stacks (61,324 markers, V6 spacing most of them, in the 266 windows that the deck checked). Its M5 to M8 and M7 to M8 connections need a wider cut pitch.
-- Core skew over the whole hierarchy misses 100 ps: 111.0 ps at SS in the flow's figure (partitions by their views) and 215.3 ps at SS, 157.3 ps at FF over all 19,407 core registers measured flat on the final netlists (`make targets-top`). The partitions' clock pins, balanced at the clock tree stage, spread by some 40 ps once routed.
-- The widest top channel measures 12.02 um on the final layout (u_port4 to u_port5), against at most 12 um.
-- The hierarchy's IR drop adds to 2.58% on VDD and 3.42% on VSS, against 2%.
-- Flat timing of the hierarchy misses setup by 11.0 ps at SS (a partition's `cfg_ack` into `u_regs`) and hold by 17.9 ps at FF (`u_regs` into a partition's register), both from the core skew between the top's and the partitions' registers, and hold in shift mode by 87.2 ps at SS at the receive inputs.
-- Four SRAM clocks, and at this run all sixteen, arrive 12 to 49 ps after their target at FF, so their inputs take hold buffers (2.57% of the top's cell area in all).
+- Receive inputs miss hold in functional mode by up to 140.0 ps at SS in sign-off (167.2 ps in run `top-route-2`). The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands as a tool row in `signoff/pending`, which covers every functional hold item of the top. Flat timing, which sees the receive registers, met the MAC inputs' hold in run `flat-groute-1`. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
+- In shift mode the receive inputs miss hold by up to 64.1 ps at SS (525 endpoints), since the receive trees see the scan clock later than the core tree once routed. The scan clock tree was balanced on placement estimates. Dropping these checks in shift mode is not open to us: sign-off's constrained check fails a port that is timed for setup with its hold cut.
+- One neighbor output (`nbr_out[488]`) misses setup by 0.4 ps at SS.
+- Slew: 54 pins over the 320 ps limit at SS (492.7 ps at worst, crossbar column registers), against 161 in run `top-route-2`.
+- Clock slew: 59 register clock pins over 60 ps at TT (189.9 ps at worst). The leaf buffers of bank pair 2's read clock trees stand up to 50 um east of their registers, and those trees come out about 110 ps later on routed wires than at the clock tree stage, which also set off 1,761 hold buffers at global route.
+- Gate-level simulation of the top fails from random starts: the receive input check of `ibuf_rx_in` (an immediate assertion with no reset condition) fires before the receive reset has acted. The elastic buffer's and descriptor queue's checks, which failed first in run `top-route-2`, now wait for their first reset. The same change for `ibuf_rx_in` is left for the next round, since it means another rebuild of both levels.
+- Core clock over the whole hierarchy: skew of 314.3 ps at SS and 248.6 ps at FF over all 19,407 core registers, flat on the final netlists (`make targets-top`), against 100 ps, and the latest register sees the clock at 630.0 ps against 600.
+- Flat timing of the hierarchy (`make flat-timing`) misses setup by 2.1 ps at SS (`nbr_out[488]`), hold by 3.8 ps at SS (an SRAM into its read data register) and by 9.8 ps at FF (`u_regs` into a partition register), and hold in shift mode by 80.2 ps at SS at the receive inputs (against -11.0, -17.9 and -87.2 ps in run `top-route-2`).
+- The hold-buffer repair on the routed top is still left out (the stage that stands swaps thresholds only, after DRT-1231 stopped a detailed route of buffers in run `top-route-2`).
 
 Open elsewhere:
 
@@ -48,17 +44,17 @@ Open elsewhere:
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | setup +9.3 ps, hold +9.5 ps (func and shift), all corners (sign-off) | port-route-2 |
-| Core clock, top | 1.0 GHz at SS | setup +1.2 ps (sign-off, both modes, every corner); hold misses at the receive inputs (tool row) and in shift mode | top-route-2 |
+| Core clock, top | 1.0 GHz at SS | setup -0.4 ps at SS on one neighbor output (sign-off, both modes, every corner otherwise met); hold misses at the receive inputs (tool row) and in shift mode | top-route-3 |
 | Cells, partition | 22,000 | 22,234 at synthesis (`DESC_DEPTH` 16) | port-route-2 |
-| Cells, top | 19,000 | 29,536 at synthesis, 39,091 routed | top-route-2 |
+| Cells, top | 19,000 | 29,536 at synthesis, 42,384 routed | top-route-3 |
 | Segment fill, sustained workload | at least 90% | 99.94% | bench, commit 48f1a0c |
 | Partition utilization | 58%, 2:1 | 58.1%, 2.000:1 | port-route-2 |
-| Core insertion and skew | 600 ps, 100 ps | 310 to 525 ps at SS, skew 215.3 ps at SS and 157.3 ps at FF (all core registers, flat, extracted) | top-route-2 |
-| Receive insertion and skew | 350 ps, 80 ps | 246 to 267 ps at SS, skew 21 ps (flat, extracted) | top-route-2 |
-| Top channels | at most 12 um | 11.98 to 12.02 um | top-route-2 |
-| SLVT share | at most 25% of cells | 0.3% (partition), 0.6% (top) | port-route-1, top-route-2 |
-| Static IR drop | 0.5% partition, 1.5% top | 0.23% (partition), 2.37% VDD and 3.18% VSS (top) | port-route-1, top-route-2 |
-| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (2 cells), 2.57% top | port-route-1, top-route-2 |
+| Core insertion and skew | 600 ps, 100 ps | 315.7 to 630.0 ps at SS, skew 314.3 ps at SS and 248.6 ps at FF (all core registers, flat, extracted) | top-route-3 |
+| Receive insertion and skew | 350 ps, 80 ps | 245.9 to 269.1 ps at SS, skew 22.7 ps (flat, extracted) | top-route-3 |
+| Top channels | at most 12 um | 11.98 um | top-route-3 |
+| SLVT share | at most 25% of cells | 0.8% (partition), 0.2% (top) | port-route-2, top-route-3 |
+| Static IR drop | 0.5% partition, 1.5% top | 0.20% (partition), 1.29% VDD and 1.18% VSS (top) | port-route-2, top-route-3 |
+| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (2 cells), 5.06% top (4,322 cells) | port-route-2, top-route-3 |
 
 The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate.
 `runs/index.rst` lists every run.
