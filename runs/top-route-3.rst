@@ -112,7 +112,7 @@ func hold   -3.8 ps               -9.8 ps               SRAM into read data (SS)
 shift hold  -80.2 ps              -37.4 ps              ``rx6_data`` into ``u_port6``
 ==========  ====================  ====================  ===============================================
 
-The target script (``make targets-top``): channels 11.98 um, SLVT 0.2%, hold buffers 5.06% pass; core insertion up to 630.0 ps at SS and core skew 314.3 ps at SS and 248.6 ps at FF fail.
+The target script (``make targets-top``): channels 11.98 um, SLVT 0.2%, hold buffers 5.06% and the hierarchy's static drop (1.49% on VDD, 1.37% on VSS, partition and top added) pass; core insertion up to 630.0 ps at SS and core skew 314.3 ps at SS and 248.6 ps at FF fail.
 
 Next
 ----

@@ -53,7 +53,7 @@ Open elsewhere:
 | Receive insertion and skew | 350 ps, 80 ps | 245.9 to 269.1 ps at SS, skew 22.7 ps (flat, extracted) | top-route-3 |
 | Top channels | at most 12 um | 11.98 um | top-route-3 |
 | SLVT share | at most 25% of cells | 0.8% (partition), 0.2% (top) | port-route-2, top-route-3 |
-| Static IR drop | 0.5% partition, 1.5% top | 0.20% (partition), 1.29% VDD and 1.18% VSS (top) | port-route-2, top-route-3 |
+| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.20% (partition), 1.29% VDD and 1.18% VSS (top), 1.49% and 1.37% added | port-route-2, top-route-3 |
 | Hold-buffer area | under 8% partition, 10% top | 0.00% partition (2 cells), 5.06% top (4,322 cells) | port-route-2, top-route-3 |
 
 The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate.
