@@ -84,10 +84,21 @@ module ibuf_rx_in
   assign write_word = {data_q, word_eop, word_error, word_empty};
 
   // CHECKS
-  always_ff @(posedge rx_clk) begin
-    if (rx_ready && in_frame) begin
-      assert (fill < 6'(EB_DEPTH));
+  // From a random start in_frame and fill hold any value until the receive side first
+  // leaves reset, so the check waits for a cycle with rx_ready low. The flag drives nothing.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge rx_clk) begin
+    if (!rx_ready) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  a_fill_room: assert property (@(posedge rx_clk) disable iff (!rx_ready || !reset_seen)
+    in_frame |-> (fill < 6'(EB_DEPTH)));
 
 endmodule
