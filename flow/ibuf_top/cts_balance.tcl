@@ -14,26 +14,6 @@ set gates [lmap name $gates {$block findInst $name}]
 puts "after the tree builder"
 report_insertion
 
-# Delay chain of buffers in front of one load pin. The buffers stand at the
-# pin and are legalized with the rest.
-proc delay_chain {iterm count master_name prefix} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set net [$iterm getNet]
-  lassign [centre $iterm] x y
-  $iterm disconnect
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${prefix}_net_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
-  $iterm connect $net
-}
-
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -189,11 +169,6 @@ proc gated_registers {gate} {
     }
   }
   return $found
-}
-
-proc centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Slow-corner arrival at each partition clock pin, in ps

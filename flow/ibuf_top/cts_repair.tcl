@@ -23,7 +23,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_perc
 }
 
 # DETAILED PLACEMENT
-detailed_placement -max_displacement {40 40}
+legalize_around_trees
 optimize_mirroring
 check_placement -verbose
 

@@ -28,7 +28,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_perc
   utl::warn FLW 602 "hold repair stopped: $message"
 }
 global_route -start_incremental
-detailed_placement -max_displacement {40 40}
+legalize_around_trees
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
@@ -44,7 +44,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_perc
   utl::warn FLW 603 "second hold repair stopped: $message"
 }
 global_route -start_incremental
-detailed_placement -max_displacement {40 40}
+legalize_around_trees
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair2.rpt
 

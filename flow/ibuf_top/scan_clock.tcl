@@ -8,7 +8,7 @@
 # pin, a chain of buffers to each mux, and a delay chain at each mux so that
 # every tree's registers see the scan clock when the core tree's do.
 # Uses delay_chain, centre, partition_names, partition_insertion and
-# pin_arrival from the clock tree stage.
+# pin_arrival from stage.tcl.
 
 # Every instance on the repaired scan_clk net up to the muxes
 proc scan_clock_buffers {net} {

@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 # A database with a built tree. The SDC is read again once the latencies can
 # be estimated, because the port budgets count from the mean arrival. SLVT
 # cells are left free for repair from here on.
-proc open_tree_design {input parasitics} {
+proc open_tree_design {input parasitics {mac_hold 0}} {
   read_db $input
   set_parasitics
   switch $parasitics {
@@ -25,8 +25,11 @@ proc open_tree_design {input parasitics} {
   # registers sit about 250 ps (slow) down their trees. Buffering that
   # difference on 1,080 inputs would take more than the top's whole
   # hold-buffer share, so repair leaves the hold of these inputs alone, in the
-  # flow only. The sign-off constraints keep the check.
-  set_false_path -hold -from [get_ports {rx*_data[*] rx*_valid rx*_sop rx*_eop rx*_empty[*] rx*_error}]
+  # flow only. The sign-off constraints keep the check. A session that
+  # measures these inputs keeps it too.
+  if {!$mac_hold} {
+    set_false_path -hold -from [get_ports {rx*_data[*] rx*_valid rx*_sop rx*_eop rx*_empty[*] rx*_error}]
+  }
 }
 
 # Internal insertion of a partition clock pin at one corner, {least most} in
@@ -190,4 +193,53 @@ proc report_stage {name} {
     > $build_dir/reports/${name}_setup.rpt
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > $build_dir/reports/${name}_hold.rpt
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Delay chain of buffers in front of one load pin. The buffers stand at the
+# pin and are legalized with the rest.
+proc delay_chain {iterm count master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set net [$iterm getNet]
+  lassign [centre $iterm] x y
+  $iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm connect $net
+}
+
+# Legalization with the clock trees held in place. The trees were balanced on
+# their cells' places, and repair buffers that crowd a leaf's registers would
+# otherwise push its buffer away from them.
+proc legalize_around_trees {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
+  detailed_placement -max_displacement {40 40}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 210 "[llength $held] clock cells held in place while legalizing"
 }
