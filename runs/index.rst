@@ -21,6 +21,7 @@ top-route-2          5a8e736     routed       +1.2 (sign-off)    0         -167.
 port-route-2         43bbf86     routed       +9.3 (sign-off)    0         +9.5      0          0          3,852 (62%)
 top-route-3          3d4180d     routed       +1.5 (flow)        0         -3.8      0          0 (route)  6,222 cells at groute
 make-signoff-1       59e01c7     sign-off     +1.2 (sign-off)    0         -167.2 †  0          61,324 ‡   as top-route-2
+port-route-3         8c19d32     routed       +9.3 (sign-off)    0         +9.5      0          0          3,852 (62%)
 ===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
 
 - ``port-synth-depth``: the partition at ``DESC_DEPTH`` 16, 32 and 48, see *Partition synthesis and descriptor queue depth*.
@@ -36,6 +37,7 @@ make-signoff-1       59e01c7     sign-off     +1.2 (sign-off)    0         -167.
 - ``make-signoff-1``: ``make signoff`` from a clean checkout of commit 59e01c7, both levels to GDS and every check, see *make signoff from a clean checkout*.
 - ``top-route-3``: the top with a new grid and bump model, port buffers, narrower channels, split clock leaves and a slew reserve, see *Top with a new grid, bump model and port buffers*.
 - ``port-route-2``: the partition rebuilt from synthesis after the assertion change of commit 43e171b, with path cells swapped to SLVT on the routed layout, SIGNOFF PASS (26 checks), see *Partition rebuilt after the assertion change*.
+- ``port-route-3``: the partition rebuilt on a new machine after the receive check change of commit 8c19d32, figure for figure as ``port-route-2``, SIGNOFF PASS (26 checks), see *Partition rebuilt after the receive check change*.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.
