@@ -14,28 +14,26 @@ open_tree_design $build_dir/routed.odb $build_dir/routed.spef 1
 report_stage eco_shift_before
 
 # RECEIVE TREE PATHS
-# Capture on receive tree N: the path ends at a pin of u_portN whose check is
-# against rx_clk. Launch from receive tree N: the path starts at u_portN/rx_clk.
-# An earlier receive tree gains on the first kind and loses on the second.
+# Capture on receive tree N: the path ends at a MAC input of u_portN, whose
+# check is against rx_clk. Launch from receive tree N: the path starts at
+# u_portN/rx_clk. The scan inputs of the receive chains keep 1 ns of least
+# input delay and are left out. An earlier receive tree gains on the first kind and loses on the second.
 set bound 300
 set slacks {}
 set counted 0
 set partition_inputs [get_pins -of_objects [get_cells u_port*] -filter "direction == input"]
 set receive_clocks [get_pins u_port*/rx_clk]
-foreach corner $corners {
-  set capture [find_timing_paths -path_delay min -corner $corner -slack_max $bound -to $partition_inputs \
-    -group_path_count 20000 -endpoint_path_count 1]
-  set launch [find_timing_paths -path_delay min -corner $corner -slack_max $bound -from $receive_clocks \
-    -group_path_count 20000 -endpoint_path_count 1]
-  foreach path_end [concat $capture $launch] {
+
+# Each search frees the path ends of the one before, so every list is read
+# before the next search.
+proc read_paths {path_ends corner} {
+  upvar slacks slacks counted counted
+  foreach path_end $path_ends {
     set slack [get_property $path_end slack]
     set start [get_full_name [get_property $path_end startpoint]]
     set end [get_full_name [get_property $path_end endpoint]]
-    if {[catch {get_full_name [get_property $path_end endpoint_clock_pin]} end_clock_pin]} {
-      set end_clock_pin ""
-    }
     set kind ""
-    if {[regexp {^u_port(\d)/rx_clk$} $end_clock_pin -> port]} {
+    if {[regexp {^u_port(\d)/rx_(data|valid|sop|eop|empty|error)} $end -> port]} {
       set kind capture
     } elseif {[regexp {^u_port(\d)/rx_clk$} $start -> port]} {
       set kind launch
@@ -49,6 +47,12 @@ foreach corner $corners {
       dict set slacks $key [list $slack $start $end]
     }
   }
+}
+foreach corner $corners {
+  read_paths [find_timing_paths -path_delay min -corner $corner -slack_max $bound -to $partition_inputs \
+    -group_path_count 20000 -endpoint_path_count 1] $corner
+  read_paths [find_timing_paths -path_delay min -corner $corner -slack_max $bound -from $receive_clocks \
+    -group_path_count 20000 -endpoint_path_count 1] $corner
 }
 if {$counted == 0} {
   utl::error FLW 960 "no shift-mode hold path under $bound ps starts or ends on a receive tree"
