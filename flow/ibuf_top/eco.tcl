@@ -222,8 +222,8 @@ while {[llength $moved] > 0 || $destroyed > 0} {
   set channel [open $route_log]
   set names {}
   foreach line [split [read $channel] "\n"] {
-    if {[regexp {DRT-1231\].*\s(\S+/\S+?)\.?$} $line -> name]} {
-      lappend names [regsub {^PIN/} $name ""]
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name]} {
+      lappend names $name
     }
   }
   close $channel
