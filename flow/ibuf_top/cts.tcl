@@ -127,5 +127,6 @@ foreach net [$block getNets] {
 utl::info FLW 302 "$split leaf nets over 40 um split in two"
 
 detailed_placement -max_displacement {40 40}
+reclaim_leaf_sites 15.0
 save_stage tree_main
 

@@ -201,9 +201,56 @@ set early_net [odb::dbNet_create $block core_clock_early]
 $early_net setSigType CLOCK
 [$early_buffer findITerm A] connect $core_root
 [$early_buffer findITerm Y] connect $early_net
+# GAP TAPS
+# The loads of the early branch in a bank gap (the read clock gates and the
+# SRAMs' clock buffers) hang on one tap buffer in the strip above the SRAM
+# row, at the gap's centre. Left to the tree builder, one branch net ran
+# some 200 um across the SRAM row, where M6 is the only horizontal layer, and
+# on its global routes the gates at its far end came out about 110 ps later
+# than estimated (bank pair 2, run top-route-3). The tree builder now joins
+# the taps through the strip, and each tap reaches its gap vertically.
+set gaps {}
+foreach port {0 1 2 3 4 5 6 7} {
+  set left [[$block findInst u_bank_p${port}_b0/u_sram/u_macro] getBBox]
+  set right [[$block findInst u_bank_p${port}_b1/u_sram/u_macro] getBBox]
+  lappend gaps [list $port [$left xMax] [$right xMin] [$left yMin] [$left yMax]]
+}
+proc gap_of {iterm gaps} {
+  lassign [centre $iterm] x y
+  foreach gap $gaps {
+    lassign $gap port x0 x1 y0 y1
+    set margin [ord::microns_to_dbu 2.0]
+    if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 && $y <= $y1} {
+      return $port
+    }
+  }
+  return ""
+}
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set tap_nets {}
+foreach gap $gaps {
+  lassign $gap port x0 x1 y0 y1
+  set tap [odb::dbInst_create $block $tap_master early_tap_$port]
+  $tap setLocation [expr {($x0 + $x1) / 2}] [expr {$y1 + [ord::microns_to_dbu 2.0]}]
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $early_net
+  set tap_net [odb::dbNet_create $block early_tap_net_$port]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  dict set tap_nets $port $tap_net
+}
+proc early_load {iterm gaps tap_nets early_net} {
+  set port [gap_of $iterm $gaps]
+  if {$port eq ""} {
+    $iterm connect $early_net
+  } else {
+    $iterm connect [dict get $tap_nets $port]
+  }
+}
+
 set gated_nets {}
 foreach gate $gates {
-  [$gate findITerm CLK] connect $early_net
+  early_load [$gate findITerm CLK] $gaps $tap_nets $early_net
   lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 # Each SRAM clock pin is a heavy load, so it takes a local buffer, and the
@@ -215,20 +262,25 @@ foreach sram $srams {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] sram_clock_buffer_$index]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $early_net
   set sram_net [odb::dbNet_create $block sram_clock_$index]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
   $clock_pin connect $sram_net
+  early_load [$buffer findITerm A] $gaps $tap_nets $early_net
   incr index
 }
+utl::info FLW 314 [format "early branch: %s loads on the gap taps, %d on the branch" \
+  [join [lmap {port net} $tap_nets {expr {[llength [$net getITerms]] - 1}}] " "] \
+  [expr {[llength [$early_net getITerms]] - 1 - [dict size $tap_nets]}]]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
   -tree_buf BUFx16f_ASAP7_75t_L -distance_between_buffers 60 \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -dont_use_dummy_load -clk_nets [join [concat core_clock_early $gated_nets] " "]
 set_propagated_clock [all_clocks]
+split_long_leaves clknet_*__leaf_*
 detailed_placement -max_displacement {40 40}
+reclaim_leaf_sites 15.0
 estimate_parasitics -placement
 
 # Mean of the ungated registers and of each gate's registers, in ps at the
@@ -306,6 +358,7 @@ for {set round 0} {$round < 2} {incr round} {
     delay_chain [$driver findITerm A] $count $delay_master "[$driver getName]_delay_$round"
     incr delayed
   }
+  legalize_chains
   estimate_parasitics -placement
   set sorted [lsort -real [lmap entry [leaf_means] {lindex $entry 1}]]
   utl::info FLW 312 [format "%d of %d leaves delayed towards %.1f ps, leaf means now %.1f to %.1f ps" \
@@ -332,6 +385,7 @@ for {set round 0} {$round < 2} {incr round} {
   if {!$changed} {
     break
   }
+  legalize_chains
   estimate_parasitics -placement
 }
 
@@ -360,6 +414,7 @@ for {set round 0} {$round < 3} {incr round} {
     delay_chain $iterm $count $delay_master [string map {/ _} "core_${side}_delay_${round}_[[$iterm getInst] getName]"]
   }
   lassign [root_branches] partition_loads register_loads
+  legalize_chains
   estimate_parasitics -placement
 }
 
@@ -378,6 +433,7 @@ for {set round 0} {$round < 2} {incr round} {
       delay_chain [$sram findITerm clk] $count $delay_master [string map {/ _} "[$sram getName]_clock_delay_$round"]
     }
   }
+  legalize_chains
   estimate_parasitics -placement
 }
 utl::info FLW 313 [format "SRAM clocks at the fast corner %s ps, target %.1f ps" \
@@ -400,6 +456,7 @@ for {set round 0} {$round < 2} {incr round} {
       lappend late $gate_name
     }
   }
+  legalize_chains
   estimate_parasitics -placement
   set figures [gate_figures $gates]
   utl::info FLW 311 [format "ungated registers %.1f ps, gated register means %s ps, %d gates delayed" \
@@ -412,7 +469,7 @@ for {set round 0} {$round < 2} {incr round} {
 
 balance_scan_clock $step_delay $delay_master
 
-detailed_placement -max_displacement {40 40}
+legalize_chains
 estimate_parasitics -placement
 puts "after balancing"
 report_insertion

@@ -135,6 +135,7 @@ proc balance_scan_clock {step_delay delay_master} {
   # test_mode keeps it out of the trees.
   create_clock -name scan_probe -period 10000 [get_ports scan_clk]
   set_propagated_clock [get_clocks scan_probe]
+  legalize_chains
   estimate_parasitics -placement
   for {set round 0} {$round < 4} {incr round} {
     set figures [scan_clock_figures $muxes slow]
@@ -148,6 +149,7 @@ proc balance_scan_clock {step_delay delay_master} {
         incr delayed
       }
     }
+    legalize_chains
     estimate_parasitics -placement
     utl::info FLW 322 [format "shift-mode register means, slow: %s ps, target %.1f ps, %d muxes delayed" \
       [join [lmap value [dict values $figures] {format %.0f $value}] " "] $target $delayed]

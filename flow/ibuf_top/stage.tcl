@@ -243,3 +243,178 @@ proc legalize_around_trees {} {
   }
   utl::info FLW 210 "[llength $held] clock cells held in place while legalizing"
 }
+
+# Clock buffers that legalization pushed away from their registers. In the
+# bank gaps, which the read data registers fill, the tree builder's leaf
+# buffers were moved up to 60 um, across an SRAM, and their trees routed some
+# 110 ps later than placement had estimated (run top-route-3). Each leaf
+# buffer that stands more than the limit from its registers' centre changes
+# places with the nearest logic cell at least as wide, which legalization
+# then settles near the buffer's old place.
+proc reclaim_leaf_sites {limit} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit]
+  set window [ord::microns_to_dbu 20.0]
+  set clock_cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      foreach iterm [$net getITerms] {
+        dict set clock_cells [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] ne "PLACED" || [$master getType] ne "CORE" || [$master isSequential]
+        || [dict exists $clock_cells [$inst getName]] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    lappend candidates $inst
+  }
+  set moved {}
+  set taken {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        set leaf 0
+      } else {
+        lappend sinks $inst
+      }
+    }
+    if {!$leaf || $driver eq "NULL" || [llength $sinks] == 0 || ![string match clkbuf_* [$driver getName]]
+        || [$driver getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [$sink getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $limit} {
+      continue
+    }
+    set width [[$driver getMaster] getWidth]
+    set best NULL
+    set best_distance $window
+    foreach inst $candidates {
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$distance < $best_distance && [[$inst getMaster] getWidth] >= $width
+          && ![dict exists $taken [$inst getName]]} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      continue
+    }
+    dict set taken [$best getName] 1
+    set cell_location [$best getLocation]
+    set cell_orient [$best getOrient]
+    $best setLocation $driver_x $driver_y
+    $best setOrient [$driver getOrient]
+    $driver setLocation {*}$cell_location
+    $driver setOrient $cell_orient
+    $driver setPlacementStatus FIRM
+    lappend moved $driver
+  }
+  detailed_placement -max_displacement {40 40}
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 211 "[llength $moved] leaf buffers moved back to their registers"
+}
+
+# Legalization of new clock cells, with the tree builder's buffers held in
+# place, so that each balancing round measures the places that stay.
+proc legalize_chains {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_* $name] && ![string match *_delay_* $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement {40 40}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Leaf nets of the gated trees over 40 um (half perimeter of the registers)
+# are split in two, as the register tree's leaves are at the tree stage. On
+# bank pair 2's read clock trees, leaves of four registers over 50 to 66 um
+# saw up to 190 ps of clock slew at TT (run top-route-3).
+proc leaf_centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc split_long_leaves {pattern} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {![string match $pattern [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      }
+    }
+    if {$driver eq "NULL" || [llength $sinks] < 4} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex [[[lindex $sink 1] getInst] getLocation] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= [ord::microns_to_dbu 40.0]} {
+      continue
+    }
+    set sorted [lmap sink [lsort -integer -index 0 $sinks] {lindex $sink 1}]
+    set half [expr {[llength $sorted] / 2}]
+    set west [lrange $sorted 0 [expr {$half - 1}]]
+    set east [lrange $sorted $half end]
+    set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+    set east_net [odb::dbNet_create $block [$net getName]_split]
+    $east_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $east_net
+    foreach iterm $east {
+      $iterm disconnect
+      $iterm connect $east_net
+    }
+    $buffer setLocation {*}[leaf_centroid $east]
+    $buffer setPlacementStatus PLACED
+    $driver setLocation {*}[leaf_centroid $west]
+    incr split
+  }
+  utl::info FLW 212 "$split leaf nets of $pattern over 40 um split in two"
+}
