@@ -47,3 +47,6 @@ The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL wit
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.
 The scan flush was seen to fail on netlist copies with one scan input cut, one flop moved to the other clock tree, and one scan enable tied low.
 Flat timing's annotation check was seen to fail on a copy of the top's slow SPEF with one loaded net removed (run ``top-route-2``).
+
+The RTL is frozen at commit 8c19d32, which both levels of runs ``port-route-3`` and ``top-route-4`` were built from.
+It follows the first freeze at commit b6eb367 by two changes to assertions only (commits 43e171b and 8c19d32), each for a failing gate-level run of the top.
