@@ -40,7 +40,7 @@ top-groute-4         f6a231c     groute       +13.0 (groute)     0         +10.0
 - ``top-route-3``: the top with a new grid and bump model, port buffers, narrower channels, split clock leaves and a slew reserve, see *Top with a new grid, bump model and port buffers*.
 - ``port-route-2``: the partition rebuilt from synthesis after the assertion change of commit 43e171b, with path cells swapped to SLVT on the routed layout, SIGNOFF PASS (26 checks), see *Partition rebuilt after the assertion change*.
 - ``port-route-3``: the partition rebuilt on a new machine after the receive check change of commit 8c19d32, figure for figure as ``port-route-2``, SIGNOFF PASS (26 checks), see *Partition rebuilt after the receive check change*.
-- ``top-route-4``: the top rebuilt on a new machine with the clock cells held during repair and a repair stage on the routed layout (design repair, hold buffers, shift-mode delay chains, routed again), see *Top rebuilt with clock cells held and a routed repair stage*. Figures are the routed layout's before the repair stage, whose detailed route had not finished when the run was recorded.
+- ``top-route-4``: the top rebuilt on a new machine with the clock cells held during repair and a repair stage on the routed layout (design repair, hold buffers, shift-mode delay chains, routed again), see *Top rebuilt with clock cells held and a routed repair stage*. Figures are the routed layout's before the repair stage, whose detailed route stopped twice on DRT-1231 at ``u_port5``'s write data pins.
 - ``top-groute-4``: a trial of tap buffers for the early clock branch, split gated leaves and leaf buffers moved back to their registers, on the placement of ``top-route-4``, through global route with repair, see *Top clock trees with gap taps, judged at global route*. Its flow is that of commit f6a231c.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.

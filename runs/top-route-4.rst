@@ -57,3 +57,12 @@ Two faults of the new stage showed on the way and were mended:
 
 - OpenSTA crashed (signal 11 in ``getProperty``) when the shift-mode session read the path ends of a search after starting the next one, which frees them (commit 34d061f).
 - The router stopped in its second pass with ``DRT-1231`` (``Pin u_port5/wr0_data[57] does not have access point``), a write data pin of a partition, as in run ``top-route-2``. The stage's pattern for the pin name missed the router's wording, so it stopped instead of removing that net's wires and routing again (commit 1786d8e).
+
+After the pattern was mended, the repair stage removed that net's wires and routed again. The second route stopped at the start of its second pass on the next pin, ``u_port5/wr0_data[58]``, so the cause is more likely the access to that group of partition pins (new cells or wires near the partition's edge) than one net, and removing one net's wires a round will not reach the end.
+The run was stopped there, so ``top-route-4`` has no final layout, flat timing, target figures or sign-off.
+
+Not done and next
+-----------------
+
+- Find what blocks access to ``u_port5``'s write data pins after the repair (hold buffers for the SRAM inputs legalized against the partition's edge are the first suspect), and keep the repair's new cells clear of the partition pins, or remove the wires of every net on that edge before routing again.
+- Then finish the repair stage and sign off, or rebuild from the tree stage with the clock tree changes of run ``top-groute-4``.

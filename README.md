@@ -20,7 +20,7 @@ The RTL is frozen at commit 8c19d32. It was first frozen at commit b6eb367, and 
 
 Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`), the RTL, the reference model (`model/`), the top-level testbench (`tb/ibuf_tb.sv`, eight runs), the constraints of both levels in both modes (`constraints/`), and the flows of both levels (`flow/`).
 
-The top was rebuilt on an empty build folder in run `top-route-4` (flow of commit 1786d8e) with the clock cells held in place while repair buffers are legalized, which took the core skew at global route from 200.7 to 83.9 ps at SS and the hold buffers from 4,322 to 3,029. Its new repair stage on the routed layout (design repair, hold buffers, shift-mode delay chains at the clock muxes chosen from extracted timing, and a detailed route of the changed nets) was still routing when this was written, so `top-route-4` has no final layout or sign-off yet. A trial of the next clock tree changes, tap buffers for the early branch in each bank gap and split gated leaves, is judged at global route in run `top-groute-4` (commit f6a231c): it halves the hold buffers again and takes bank pair 2 off the worst hold endpoints.
+The top was rebuilt on an empty build folder in run `top-route-4` (flow of commit 1786d8e) with the clock cells held in place while repair buffers are legalized, which took the core skew at global route from 200.7 to 83.9 ps at SS and the hold buffers from 4,322 to 3,029. Its new repair stage on the routed layout (design repair, hold buffers, shift-mode delay chains at the clock muxes chosen from extracted timing, and a detailed route of the changed nets) stopped in its detailed route on access to a group of partition pins (below), so `top-route-4` has no final layout or sign-off. A trial of the next clock tree changes, tap buffers for the early branch in each bank gap and split gated leaves, is judged at global route in run `top-groute-4` (commit f6a231c): it halves the hold buffers again and takes bank pair 2 off the worst hold endpoints.
 
 Open at the top (run `top-route-3`, the last sign-off):
 
@@ -32,7 +32,7 @@ Open at the top (run `top-route-3`, the last sign-off):
 - Gate-level simulation of the top failed from random starts: the receive input check of `ibuf_rx_in` (an immediate assertion with no reset condition) fired before the receive reset had acted. The check now waits for the first reset (commit 8c19d32), and the partition is rebuilt with it (run `port-route-3`, gatesim 16 of 16), but the top's gate-level runs have not been repeated on a new top layout.
 - Core clock over the whole hierarchy: skew of 314.3 ps at SS and 248.6 ps at FF over all 19,407 core registers, flat on the final netlists (`make targets-top`), against 100 ps, and the latest register sees the clock at 630.0 ps against 600.
 - Flat timing of the hierarchy (`make flat-timing`) misses setup by 2.1 ps at SS (`nbr_out[488]`), hold by 3.8 ps at SS (an SRAM into its read data register) and by 9.8 ps at FF (`u_regs` into a partition register), and hold in shift mode by 80.2 ps at SS at the receive inputs (against -11.0, -17.9 and -87.2 ps in run `top-route-2`).
-- The repair stage on the routed top now inserts buffers and routes the changed nets again (run `top-route-4`). Its first detailed route stopped in its second pass with DRT-1231 on a partition write data pin (`u_port5/wr0_data[57]`), and the stage removed that net's wires and started the route again, which had not finished when this was written.
+- The repair stage on the routed top now inserts buffers and routes the changed nets again (run `top-route-4`). Its first detailed route stopped in its second pass with DRT-1231 on a partition write data pin (`u_port5/wr0_data[57]`), and the stage removed that net's wires and routed again, which stopped on the next pin (`u_port5/wr0_data[58]`). Access to that group of partition pins after the repair is the open cause, and the run was stopped there.
 
 Open elsewhere:
 
