@@ -1,7 +1,7 @@
 # Repair of the routed top, from the extracted parasitics: threshold swaps for
 # setup and slew, design repair, hold buffers in functional mode, and the
 # shift-mode delay chains that eco_shift.tcl chose. Only new and resized cells
-# move, and only the nets whose pins changed are routed again.
+# move, and the top is then routed again.
 set corners {slow fast}
 source flow/scripts/setup.tcl
 source $::env(TOP_FLOW)/stage.tcl
@@ -99,6 +99,100 @@ if {[llength [slew_violators]] > 0} {
 }
 utl::info FLW 977 "[llength [slew_violators]] pins over the slew limit after design repair"
 
+# Design repair estimates its new wires from placement, so on the extracted
+# layout of run top-route-4 it left 13 pins over the limit, on nets of one to
+# 52 loads whose routed wires are longer than their estimate. Their drivers
+# take the next larger size, in up to three rounds.
+proc cell_size {name} {
+  if {[regexp {^(.+)x([0-9]+)(p[0-9]+)?f?_ASAP7_75t_([A-Z]+)$} $name -> base whole fraction vt]} {
+    return [list $base [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}] $vt]
+  }
+  return {}
+}
+proc upsize {inst} {
+  set cell [get_property $inst ref_name]
+  set size [cell_size $cell]
+  if {$size eq ""} {
+    return 0
+  }
+  lassign $size base strength vt
+  set best ""
+  set best_strength 0
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {[string match *xp* $name] || [string match *x1p* $name]} {
+      continue
+    }
+    set other [cell_size $name]
+    if {[lindex $other 0] ne $base} {
+      continue
+    }
+    set other_strength [lindex $other 1]
+    if {$other_strength > $strength && ($best eq "" || $other_strength < $best_strength)} {
+      set best $lib_cell
+      set best_strength $other_strength
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  return [expr {[catch {replace_cell $inst $best}] == 0}]
+}
+foreach round {1 2 3} {
+  set upsized 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      if {![info exists sized($inst)]} {
+        set sized($inst) 1
+        incr upsized [upsize $inst]
+      }
+    }
+  }
+  array unset sized
+  utl::info FLW 969 "round $round: $upsized drivers upsized, [llength [slew_violators]] pins over the slew limit"
+  if {$upsized == 0} {
+    break
+  }
+}
+
+# A load pin still over the limit gets a buffer halfway along its wire from
+# the driver.
+set split 0
+foreach name [slew_violators] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [centre $iterm] load_x load_y
+  lassign [centre $driver] driver_x driver_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] slew_split_$split]
+  $buffer setLocation [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  set new_net [odb::dbNet_create $block slew_split_net_$split]
+  [$buffer findITerm Y] connect $new_net
+  $iterm connect $new_net
+  incr split
+}
+utl::info FLW 968 "$split buffers halfway along wires still over the slew limit"
+
 # HOLD
 # Paths into the partitions read some 5 ps better on their views than in flat
 # timing of the hierarchy, so the margin is 8 ps.
@@ -184,64 +278,36 @@ foreach inst [$block getInsts] {
     }
   }
 }
-proc destroy_wire {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    return 0
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  odb::dbWire_destroy $wire
-  return 1
+  return $count
 }
-set destroyed 0
-foreach name [dict keys $touched] {
-  incr destroyed [destroy_wire $name]
-}
+set destroyed [destroy_wires [dict keys $touched]]
 utl::info FLW 975 "[llength $moved] new or changed cells, [dict size $touched] nets touched, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
-# DETAILED ROUTE
-# The router can stop with DRT-1231 (a pin without an access point) on a net
-# that the repair did not touch (run top-route-2). That net loses its wires
-# too, and the route is run again.
-set rounds 0
-while {[llength $moved] > 0 || $destroyed > 0} {
-  set route_log $build_dir/logs/eco_route_$rounds.log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-      -droute_end_iter 64 -verbose 1}} message]} {
-    break
-  }
-  incr rounds
-  if {$rounds > 4 || $message ne "DRT-1231"} {
-    utl::error FLW 981 "detailed route of the repair stopped: $message"
-  }
-  set channel [open $route_log]
-  set names {}
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name]} {
-      lappend names $name
-    }
-  }
-  close $channel
-  set again 0
-  foreach name $names {
-    set iterm [$block findITerm $name]
-    set bterm [$block findBTerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      incr again [destroy_wire [[$iterm getNet] getName]]
-    } elseif {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      incr again [destroy_wire [[$bterm getNet] getName]]
-    }
-  }
-  utl::warn FLW 982 "detailed route stopped with DRT-1231 on $names, $again nets routed again"
-  if {$again == 0} {
-    utl::error FLW 983 "DRT-1231 names no net that can be routed again"
-  }
+# The router stopped on a partition pin of a net that the repair had not
+# touched when only the touched nets were routed again (DRT-1231 on
+# u_port7/wr1_data[71] in run top-route-2, u_port5/wr0_data[57] and [58] in
+# run top-route-4). The other wires are therefore removed as well, and the
+# whole top is routed again on the kept global routes.
+set names {}
+foreach net [$block getNets] {
+  lappend names [$net getName]
 }
+utl::info FLW 984 "[destroy_wires $names] more signal wires removed"
+
+# DETAILED ROUTE
+tee -file $build_dir/logs/eco_route.log {detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+  -droute_end_iter 64 -verbose 1}
 if {![design_is_routed]} {
   utl::error FLW 976 "nets are left unrouted after the repair"
 }
