@@ -306,8 +306,7 @@ foreach net [$block getNets] {
 utl::info FLW 984 "[destroy_wires $names] more signal wires removed"
 
 # DETAILED ROUTE
-tee -file $build_dir/logs/eco_route.log {detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1}
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 976 "nets are left unrouted after the repair"
 }
