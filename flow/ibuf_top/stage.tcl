@@ -338,6 +338,35 @@ proc reclaim_leaf_sites {limit} {
     $inst setPlacementStatus PLACED
   }
   utl::info FLW 211 "[llength $moved] leaf buffers moved back to their registers"
+  orient_to_rows
+}
+
+# Twelve of the leaf buffers that changed places kept an orientation of the
+# other row parity, so their supply pins lay on the opposite rails (grid check
+# of run top-route-5). Each cell is flipped to its row's orientation.
+proc orient_to_rows {} {
+  set block [ord::get_db_block]
+  set row_orient {}
+  foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+  }
+  set flips {R0 MX MX R0 MY R180 R180 MY}
+  set flipped 0
+  foreach inst [$block getInsts] {
+    set y [[$inst getBBox] yMin]
+    if {[[$inst getMaster] getType] ne "CORE" || ![dict exists $row_orient $y]} {
+      continue
+    }
+    set orient [$inst getOrient]
+    set legal [expr {[dict get $row_orient $y] eq "R0" ? {R0 MY} : {MX R180}}]
+    if {$orient ni $legal && [dict exists $flips $orient]} {
+      set location [$inst getLocation]
+      $inst setOrient [dict get $flips $orient]
+      $inst setLocation {*}$location
+      incr flipped
+    }
+  }
+  utl::info FLW 212 "$flipped cells flipped to their rows' orientation"
 }
 
 # Legalization of new clock cells, with the tree builder's buffers held in
