@@ -24,6 +24,7 @@ make-signoff-1       59e01c7     sign-off     +1.2 (sign-off)    0         -167.
 port-route-3         8c19d32     routed       +9.3 (sign-off)    0         +9.5      0          0          3,852 (62%)
 top-route-4          1786d8e     repair       -27.1 (routed)     -81.1     -23.8     0          0 (route)  6,162 at groute
 top-groute-4         f6a231c     groute       +13.0 (groute)     0         +10.0     0          not run    6,051 at groute
+top-route-5          c62cf6b     sign-off     -12.6 (sign-off)   -12.6     -140.2 †  0          0          6,086 cells
 ===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
 
 - ``port-synth-depth``: the partition at ``DESC_DEPTH`` 16, 32 and 48, see *Partition synthesis and descriptor queue depth*.
@@ -42,6 +43,7 @@ top-groute-4         f6a231c     groute       +13.0 (groute)     0         +10.0
 - ``port-route-3``: the partition rebuilt on a new machine after the receive check change of commit 8c19d32, figure for figure as ``port-route-2``, SIGNOFF PASS (26 checks), see *Partition rebuilt after the receive check change*.
 - ``top-route-4``: the top rebuilt on a new machine with the clock cells held during repair and a repair stage on the routed layout (design repair, hold buffers, shift-mode delay chains, routed again), see *Top rebuilt with clock cells held and a routed repair stage*. Figures are the routed layout's before the repair stage, whose detailed route stopped twice on DRT-1231 at ``u_port5``'s write data pins.
 - ``top-groute-4``: a trial of tap buffers for the early clock branch, split gated leaves and leaf buffers moved back to their registers, on the placement of ``top-route-4``, through global route with repair, see *Top clock trees with gap taps, judged at global route*. Its flow is that of commit f6a231c.
+- ``top-route-5``: the top from the clock tree stage with the gap taps of ``top-groute-4`` and a repair stage that routes the whole top again, to GDS and through sign-off (SIGNOFF FAIL, 21 checks passed), see *Top rebuilt with gap taps and a full route after the repair*. † The tool row. Twelve misoriented leaf buffers short VDD to VSS.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.
