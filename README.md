@@ -48,7 +48,7 @@ Open elsewhere:
 | Cells, top | 19,000 | 29,536 at synthesis, 40,407 routed | top-route-5 |
 | Segment fill, sustained workload | at least 90% | 99.94% | bench, commit 48f1a0c |
 | Partition utilization | 58%, 2:1 | 58.1%, 2.000:1 | port-route-3 |
-| Core insertion and skew | 600 ps, 100 ps | 305.7 to 539.6 ps at SS, skew 233.9 ps at SS (all core registers, flat, extracted) | top-route-5 |
+| Core insertion and skew | 600 ps, 100 ps | 305.7 to 539.6 ps at SS, skew 233.9 ps at SS and 180.1 ps at FF (all core registers, flat, extracted) | top-route-5 |
 | Receive insertion and skew | 350 ps, 80 ps | 245.9 to 269.2 ps at SS, skew 22.7 ps (flat, extracted) | top-route-5 |
 | Top channels | at most 12 um | 11.98 um | top-route-5 |
 | SLVT share | at most 25% of cells | 0.8% (partition), 0.7% (top) | port-route-3, top-route-5 |
