@@ -187,35 +187,64 @@ module ibuf_elastic
   end
 
   // ASSERTIONS
-  // From a random start the pointers hold any value until the first reset reaches them,
-  // so each side's checks wait for that side's first clear. The flags drive nothing.
-  logic rx_reset_seen;
-  logic core_reset_seen;
+  // From a random start the pointers and synchronizers hold any value, and a clear or a
+  // flush can read true for a cycle or two before any reset has acted. The checks start
+  // once both sides have held their flush for four cycles in a row, which only a reset
+  // handshake does. The counters drive nothing.
+  logic [2:0] rx_flush_cycles;
+  logic [2:0] core_flush_cycles;
+  logic       checks_on;
 
   initial begin
-    rx_reset_seen = 1'b0;
-    core_reset_seen = 1'b0;
+    rx_flush_cycles = '0;
+    core_flush_cycles = '0;
   end
 
   always @(posedge rx_clk) begin
-    if (rx_clear) begin
-      rx_reset_seen <= 1'b1;
+    if (!rx_flush) begin
+      rx_flush_cycles <= '0;
+    end else if (rx_flush_cycles != 3'd4) begin
+      rx_flush_cycles <= rx_flush_cycles + 3'd1;
     end
   end
 
   always @(posedge core_clk) begin
-    if (core_clear) begin
-      core_reset_seen <= 1'b1;
+    if (!core_flush) begin
+      core_flush_cycles <= '0;
+    end else if (core_flush_cycles != 3'd4) begin
+      core_flush_cycles <= core_flush_cycles + 3'd1;
     end
   end
 
-  a_rx_fill: assert property (@(posedge rx_clk) disable iff (rx_clear || !rx_reset_seen)
+  logic rx_flush_held;
+  logic core_flush_held;
+
+  initial begin
+    rx_flush_held = 1'b0;
+    core_flush_held = 1'b0;
+  end
+
+  always @(posedge rx_clk) begin
+    if (rx_flush_cycles == 3'd4) begin
+      rx_flush_held <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_flush_cycles == 3'd4) begin
+      core_flush_held <= 1'b1;
+    end
+  end
+
+  assign checks_on = rx_flush_held && core_flush_held;
+
+  a_rx_fill: assert property (@(posedge rx_clk) disable iff (rx_clear || !checks_on)
     rx_fill <= 6'(EB_DEPTH));
 
-  a_core_fill: assert property (@(posedge core_clk) disable iff (core_clear || !core_reset_seen)
+  a_core_fill: assert property (@(posedge core_clk) disable iff (core_clear || !checks_on)
     core_fill <= pointer_t'(EB_DEPTH));
 
-  a_pop_valid: assert property (@(posedge core_clk) disable iff (core_clear || !core_reset_seen)
+  a_pop_valid: assert property (@(posedge core_clk) disable iff (core_clear || !checks_on)
     read_pop |-> read_valid);
 
 endmodule

@@ -289,8 +289,22 @@ module ibuf_writer
   end
 
   // CHECKS
+  // The checks start once a reset has acted, because registers power up at random in
+  // gate-level runs.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (core_reset_n) begin
+    if (core_reset_n && checks_on) begin
       assert (!(take && word_first && active));
       assert (!(push_fire && push_owned != 2'b00));
     end
