@@ -1,7 +1,8 @@
 # Repair of the routed top, from the extracted parasitics: threshold swaps for
-# setup and slew, design repair, hold buffers in functional mode, and the
-# shift-mode delay chains that eco_shift.tcl chose. Only new and resized cells
-# move, and the top is then routed again.
+# setup and slew, design repair, buffers on nets still over the slew limit,
+# hold buffers in functional mode, and the shift-mode delay chains that
+# eco_shift.tcl chose. Only new and resized cells move, and the top is then
+# routed again.
 set corners {slow fast}
 source flow/scripts/setup.tcl
 source $::env(TOP_FLOW)/stage.tcl
@@ -45,14 +46,15 @@ proc swap_to_slvt {inst} {
 }
 
 # SETUP
-# Every cell on a path under 5 ps of setup slack takes its SLVT flavour, since
-# sign-off read nbr_out[488] 1.9 ps worse than this session did (run
-# top-route-3). The
-# resizer's own setup repair is left out: on the routed layout it stops with
-# RSZ-0074, since the global routes are kept only in part (run top-route-2).
+# Every cell on a path under 15 ps of setup slack takes its SLVT flavour. The
+# whole top is routed again after the repair, and sign-off then read
+# nbr_in[463] at -12.6 ps where this session had left every path above 5 ps
+# (run top-route-5). The resizer's own setup repair is left out: on the routed
+# layout it stops with RSZ-0074, since the global routes are kept only in
+# part (run top-route-2).
 set swapped 0
 foreach round {1 2} {
-  foreach path_end [find_timing_paths -path_delay max -slack_max 5 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max 15 -group_path_count 400 -endpoint_path_count 1] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} {
@@ -62,7 +64,7 @@ foreach round {1 2} {
     }
   }
 }
-utl::info FLW 980 "$swapped cells on paths under 5 ps of setup slack swapped to SLVT"
+utl::info FLW 980 "$swapped cells on paths under 15 ps of setup slack swapped to SLVT"
 
 # SLEW
 # A driver whose net breaks the slew limit takes its SLVT flavour, and design
@@ -81,6 +83,9 @@ proc slew_violators {} {
   }
   return $found
 }
+# The route that follows the repair lengthens some wires, so this session
+# works 30 ps under the 320 ps limit.
+set_max_transition 290 [current_design]
 set swapped 0
 foreach name [slew_violators] {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -160,43 +165,102 @@ foreach round {1 2 3} {
   }
 }
 
-# A load pin still over the limit gets a buffer halfway along its wire from
-# the driver.
-set split 0
+# A signal net still over the limit gets a buffer between its driver and its
+# loads, which then drives them all. Loads spread over more than 60 um are
+# halved by position first, each half with its own buffer. A buffer halfway
+# to each load pin (run top-route-5) put twenty of them on one driver net,
+# which then read 520 ps. Clock nets keep their trees: a buffer there moved
+# an SRAM clock 94 ps late and broke its address hold at FF.
+proc load_groups {loads} {
+  set xs [lmap iterm $loads {lindex [centre $iterm] 0}]
+  set ys [lmap iterm $loads {lindex [centre $iterm] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set um [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $loads] < 2 || max($width, $height) <= 60 * $um} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [centre $a] $axis] - [lindex [centre $b] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+set slow_nets [dict create]
+set clock_left 0
 foreach name [slew_violators] {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+  if {$pin eq ""} {
     continue
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set slow_nets [$net getName] $net
+  } else {
+    incr clock_left
+  }
+}
+set load_buffers 0
+dict for {name net} $slow_nets {
   set driver ""
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver $other
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
-  if {$driver eq ""} {
+  if {$driver eq "" || [llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
     continue
   }
-  lassign [centre $iterm] load_x load_y
   lassign [centre $driver] driver_x driver_y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] slew_split_$split]
-  $buffer setLocation [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]
-  $buffer setPlacementStatus PLACED
-  $iterm disconnect
-  [$buffer findITerm A] connect $net
-  set new_net [odb::dbNet_create $block slew_split_net_$split]
-  [$buffer findITerm Y] connect $new_net
-  $iterm connect $new_net
-  incr split
+  foreach group [load_groups $loads] {
+    set load_x 0
+    set load_y 0
+    foreach iterm $group {
+      lassign [centre $iterm] x y
+      incr load_x $x
+      incr load_y $y
+    }
+    set load_x [expr {$load_x / [llength $group]}]
+    set load_y [expr {$load_y / [llength $group]}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] slew_buffer_$load_buffers]
+    $buffer setLocation [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set new_net [odb::dbNet_create $block slew_buffer_net_$load_buffers]
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    incr load_buffers
+  }
 }
-utl::info FLW 968 "$split buffers halfway along wires still over the slew limit"
+utl::info FLW 968 "$load_buffers buffers on [dict size $slow_nets] signal nets still over the slew limit, $clock_left clock pins over it left alone"
 
 # HOLD
 # Paths into the partitions read some 5 ps better on their views than in flat
-# timing of the hierarchy, so the margin is 8 ps.
-if {[catch {repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 5} message]} {
+# timing of the hierarchy, so the margin is 8 ps. Hold buffers leave 5 ps of
+# setup slack, because the route that follows moves setup by that much.
+#
+# In shift mode the budgets of the top's own inputs count from the mean over
+# every scan_clk register, receive trees included, and the chain at the core
+# mux adds its variation at both ends. On run top-route-5 that left 19 nbr_in
+# inputs at -12.7 ps (SS) and pwdata at -6.4 ps (TT) in shift mode, where
+# functional hold had passed by 5 ps. This session therefore gives those inputs 15 ps
+# less least input delay than the constraints do.
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -min -15 [get_ports {slot_credit nbr_in[*]}]
+set apb_outside [at_mean_arrival pclk]
+set_input_delay {*}$apb_outside -min -15 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+if {[catch {repair_timing -hold -hold_margin 8 -setup_margin 5 -max_buffer_percent 5} message]} {
   utl::warn FLW 971 "hold repair stopped: $message"
 }
 
