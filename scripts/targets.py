@@ -121,10 +121,15 @@ def ir_drops(report_path, layout):
         raise ValueError(f"{report_path} has no ir check")
     drops = {}
     for item in check["items"]:
+        # Rows of the pending list are judged under their own names, not as a rail.
+        if item.get("name", "").startswith("pending/"):
+            continue
         match = DROP.match(item.get("text", ""))
         if not item.get("name", "").startswith("drop/") or not match:
             raise ValueError(f"cannot read ir item {item.get('name')}: {item.get('text')!r}")
         drops[item["name"].split("/", 1)[1]] = float(match.group(1))
+    if not drops:
+        raise ValueError(f"{report_path} has no drop item")
     return drops
 
 
