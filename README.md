@@ -6,30 +6,28 @@ Hammamet-IBUF is the ingress buffer of one quarter of a 32-port 50GbE aggregatio
 
 The routed port partition `ibuf_port` (113.4 x 56.7 um, run `port-route-3`).
 
-![Routed ibuf_top, run top-route-5](doc/ibuf_top_layout.png)
+![Routed ibuf_top, run top-route-6](doc/ibuf_top_layout.png)
 
-The routed top `ibuf_top` (501.62 x 260 um, run `top-route-5`): partitions at the north and south edges, the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden.
+The routed top `ibuf_top` (501.62 x 260 um, run `top-route-6`): partitions at the north and south edges, the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden.
 
 ## Status
 
-The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (26 checks, signoff 1.6d) on the routed layout of run `port-route-3`, built from the RTL of commit 8c19d32 on an empty build folder. It reproduced run `port-route-2` figure for figure.
+The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (26 checks, signoff 1.6d) on the RTL of commit ea29538 and the routed layout of run `port-route-3`. That layout was built from the RTL of commit 8c19d32. Commit ea29538 changes only simulation checks. Its synthesized netlist has other cell names, so the layout was not rebuilt, and the sign-off's equivalence check found the layout's netlist equal to the new RTL.
 
-The top `ibuf_top` is not signed off. Its latest sign-off is that of run `top-route-5` (flow of commit c62cf6b: gap taps for the early clock branch, and a repair stage on the routed layout that routes the whole top again): `signoff run signoff/ibuf_top.toml` gave SIGNOFF FAIL, 21 checks passed. DRC, clock slew, port skew, placement, macros, power (144.8 mW), equivalence, the RTL match, crossings, the bench, coverage and mutants pass. Twelve leaf buffers in the wrong row orientation short VDD to VSS, which fails grid, LVS, routing and IR drop. The misses are listed below and in `signoff/pending`.
+The top `ibuf_top` is not signed off. Its latest sign-off is that of run `top-route-6` (flow of commit 50f38b6): `signoff run signoff/ibuf_top.toml` gave SIGNOFF FAIL, 22 checks passed. Six checks failed only on pending rows under which nothing failed any more (gatesim, grid, LVS, routing, IR drop and output setup). Those rows are now removed, and the sign-off has not been run again with the shorter list. The cells that stood in the wrong row orientation in run `top-route-5` are gone, and grid, LVS, routing and IR drop pass again, as do the gate-level runs from random starts. The misses are listed below and in `signoff/pending`.
 
-The RTL is frozen at commit 8c19d32. It was first frozen at commit b6eb367, and two changes followed, each for a failing sign-off check of the top's gate-level runs from random starts: the assertions of the elastic buffer and the descriptor queue wait for their side's first reset (commit 43e171b, run `top-route-2`), and so does the receive input check of `ibuf_rx_in` (commit 8c19d32, run `top-route-3`). Neither changes the netlist. A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
+The RTL is frozen at commit ea29538. It was first frozen at commit b6eb367, and three changes followed, each for a failing sign-off check of the top's gate-level runs from random starts, and each to simulation checks only: the assertions of the elastic buffer and the descriptor queue wait for their side's first reset (commit 43e171b, run `top-route-2`), so does the receive input check of `ibuf_rx_in` (commit 8c19d32, run `top-route-3`), and the fill checks of the elastic buffer and the writer's checks start only after a reset handshake or core reset was seen (commit ea29538, run `top-route-5`). A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
 
 Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`), the RTL, the reference model (`model/`), the top-level testbench (`tb/ibuf_tb.sv`, eight runs), the constraints of both levels in both modes (`constraints/`), and the flows of both levels (`flow/`).
 
-Open at the top (run `top-route-5`, the latest sign-off):
+Open at the top (run `top-route-6`, the latest sign-off):
 
-- Twelve leaf buffers (eleven of the read clock trees of `u_bank_p0_b0` and `u_bank_p2_b1`, one of the core tree) have stood in the orientation of the other row parity since the clock tree stage, where they change places with logic cells. Their supply pins lie on the opposite rails, which shorts VDD to VSS and cuts 24 supply pins off the grid, so no IR drop was computed. The clock tree stage now flips every cell to its row's orientation after that step, which has not been run through a layout yet.
-- Receive inputs miss hold in functional mode by up to 140.2 ps at SS. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands as a tool row in `signoff/pending` (tried again with signoff 1.6d), which covers every functional hold item of the top. Flat timing, which sees the receive registers, meets functional hold at SS by 9.3 ps. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
-- In shift mode the receive inputs now meet hold (they missed by 64.1 ps in run `top-route-3`), through delay chains at the clock muxes' scan inputs chosen from extracted timing. 19 neighbor bus inputs miss by up to 12.7 ps at SS, 6 APB inputs by 6.4 ps at TT and 99 paths from the packer into the SRAM address pins by 16.7 ps at FF, since the repair stage repairs hold in functional mode only.
-- Setup misses by 12.6 ps at SS on one neighbor bus input and by 6.4 ps on three neighbor outputs. The repair stage chose its SLVT swaps on the wires from before it routed the whole top again.
-- Slew: 36 pins over the 320 ps limit at SS (582.2 ps at worst, a crossbar column register), against 54 in run `top-route-3`. The repair stage's buffers halfway along wires still over the limit share one driver net, which is itself over the limit at their inputs.
-- Gate-level simulation fails from random starts within 6 ns, before any reset: the top simulates its partitions as RTL, and their assertions (`ibuf_writer` line 294, guarded only by `core_rst_n`, and the fill checks of `ibuf_elastic`, whose reset flags the random start sets) fire. The synthesized netlist fails the same way. Mending them is an RTL change for a failing sign-off check.
-- Core clock over the whole hierarchy: 305.7 to 539.6 ps at SS over all 19,407 core registers, skew 233.9 ps, flat on the final netlists (`make targets-top`), against 600 and 100 ps. The clock pins of `u_port0` and `u_port4` arrive about 23 ps before the other partitions' on routed wires.
-- Flat timing of the hierarchy (`make flat-timing`) misses setup by 26.4 ps at SS (a neighbor bus input) and hold by 16.7 ps at FF in both modes (the packer into an SRAM address pin).
+- Setup misses by up to 96.8 ps at SS on 102 neighbor bus inputs into the pass-through registers. The repair stage gives these inputs 15 ps of extra hold margin for shift mode, and its hold repair judged the new buffers on wire-load estimates (`EST-0027`), so up to seven hold buffers went on each path and their routed wires made it longer. Run `top-route-5` missed by 12.6 ps on one input.
+- Receive inputs miss hold in functional mode by up to 140.2 ps at SS. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands as a tool row in `signoff/pending` (tried again with signoff 1.6d in this run), which covers every functional hold item of the top. Flat timing, which sees the receive registers, meets functional hold at SS by 9.4 ps. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
+- In shift mode one neighbor bus input misses hold by 5.9 ps at SS. In run `top-route-5` 19 inputs, 6 APB inputs and 99 paths into the SRAM address pins missed, the last because a slew buffer on the SRAM clock branch made that clock 94 ps late.
+- Slew: 27 pins over the 320 ps limit at SS (556.7 ps at worst, a crossbar column register), against 36 in run `top-route-5`.
+- Core clock over the whole hierarchy: 307.7 to 528.7 ps at SS over all 19,407 core registers, skew 221.0 ps at SS and 169.2 ps at FF, flat on the final netlists (`make targets-top`), against 600 and 100 ps. The clock pins of `u_port0` and `u_port4` arrive about 23 ps before the other partitions' on routed wires.
+- Flat timing of the hierarchy (`make flat-timing`) misses setup by 100.5 ps at SS (the same neighbor bus inputs), and meets hold in both modes at every corner.
 
 Open elsewhere:
 
@@ -43,17 +41,17 @@ Open elsewhere:
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | setup +9.3 ps, hold +9.5 ps (func and shift), all corners (sign-off) | port-route-3 |
-| Core clock, top | 1.0 GHz at SS | setup -12.6 ps at SS on one neighbor input and -6.4 ps on three neighbor outputs (sign-off); hold misses at the receive inputs (tool row) and in shift mode up to 16.7 ps | top-route-5 |
+| Core clock, top | 1.0 GHz at SS | setup -96.8 ps at SS on 102 neighbor inputs (sign-off); hold misses at the receive inputs (tool row) and by 5.9 ps on one input in shift mode | top-route-6 |
 | Cells, partition | 22,000 | 22,234 at synthesis (`DESC_DEPTH` 16) | port-route-3 |
-| Cells, top | 19,000 | 29,536 at synthesis, 40,407 routed | top-route-5 |
+| Cells, top | 19,000 | 29,536 at synthesis, 41,640 routed | top-route-6 |
 | Segment fill, sustained workload | at least 90% | 99.94% | bench, commit 48f1a0c |
 | Partition utilization | 58%, 2:1 | 58.1%, 2.000:1 | port-route-3 |
-| Core insertion and skew | 600 ps, 100 ps | 305.7 to 539.6 ps at SS, skew 233.9 ps at SS and 180.1 ps at FF (all core registers, flat, extracted) | top-route-5 |
-| Receive insertion and skew | 350 ps, 80 ps | 245.9 to 269.2 ps at SS, skew 22.7 ps (flat, extracted) | top-route-5 |
-| Top channels | at most 12 um | 11.98 um | top-route-5 |
-| SLVT share | at most 25% of cells | 0.8% (partition), 0.7% (top) | port-route-3, top-route-5 |
-| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.20% (partition), 1.29% VDD and 1.18% VSS (top), 1.49% and 1.37% added | port-route-3, top-route-3 (not computed in top-route-5, grid not in one piece) |
-| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (2 cells), 1.61% top (1,341 cells) | port-route-3, top-route-5 |
+| Core insertion and skew | 600 ps, 100 ps | 307.7 to 528.7 ps at SS, skew 221.0 ps at SS and 169.2 ps at FF (all core registers, flat, extracted) | top-route-6 |
+| Receive insertion and skew | 350 ps, 80 ps | 245.9 to 269.2 ps at SS, skew 22.7 ps (flat, extracted) | top-route-6 |
+| Top channels | at most 12 um | 11.98 um | top-route-6 |
+| SLVT share | at most 25% of cells | 0.8% (partition), 1.4% (top) | port-route-3, top-route-6 |
+| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.20% (partition), 1.50% VDD and 1.34% VSS (top), 1.70% and 1.53% added | port-route-3, top-route-6 |
+| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (2 cells), 3.17% top (2,687 cells) | port-route-3, top-route-6 |
 
 The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate.
 `runs/index.rst` lists every run.
