@@ -93,16 +93,35 @@ foreach clock $clocks {
   }
   # OpenSTA names its one corner itself, so the corner is taken as found.
   set scene [lindex [dict keys $means] 0]
-  set low Inf
-  set high -Inf
+
+  # The limits hold for flops. The SRAM clock pins hang on their own early
+  # branch, so they are listed apart.
+  set flop_times {}
+  set memory_times {}
   dict for {pin corners} $pins {
     set time [expr {[dict get $corners $scene] * 1e12}]
-    set low [expr {min($low, $time)}]
-    set high [expr {max($high, $time)}]
+    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    if {[get_property $cell is_memory]} {
+      lappend memory_times $time
+    } else {
+      lappend flop_times $time
+    }
   }
-  set mean [expr {[dict get $means $scene] * 1e12}]
+  if {[llength $flop_times] == 0} {
+    judge 0 "tree $clock $corner" "no flop on the tree"
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$flop_times]
+  set high [tcl::mathfunc::max {*}$flop_times]
+  set mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
   set spread [expr {$high - $low}]
-  set figures [format "min %.1f mean %.1f max %.1f ps over %d registers" $low $mean $high [dict size $pins]]
+  set figures [format "min %.1f mean %.1f max %.1f ps over %d flops" $low $mean $high [llength $flop_times]]
+  if {[llength $memory_times]} {
+    set early [tcl::mathfunc::min {*}$memory_times]
+    set late [tcl::mathfunc::max {*}$memory_times]
+    puts [format "INFO memories $clock $corner: %d clock pins at %.1f to %.1f ps, %.1f to %.1f ps ahead of the flops' mean" \
+      [llength $memory_times] $early $late [expr {$mean - $late}] [expr {$mean - $early}]]
+  }
 
   # The APB clock has no limit, so its figures are printed only.
   if {![dict exists $limits $kind]} {
