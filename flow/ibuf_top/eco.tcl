@@ -34,6 +34,66 @@ foreach inst [$block getInsts] {
   dict set inst_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Cells that the repair left alone are locked, so that legalization moves only
+# new and resized cells.
+proc legalize_changes {} {
+  global inst_before
+  set block [ord::get_db_block]
+  set moved {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $inst_before $name]} {
+      lassign [dict get $inst_before $name] master location orient
+      if {$master eq [[$inst getMaster] getName] && [$inst getPlacementStatus] ne "NONE"} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+        continue
+      }
+    }
+    lappend moved $name
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $moved
+}
+
+# Nets that the repair changed have no extracted wires in this session, and
+# the resizer reads them as bare pins (EST-0027). Each gets a lumped wire
+# load from its pin box instead, at the 0.46 fF/um that extraction gave the
+# long crossbar nets of run top-route-6.
+proc estimate_changed_nets {} {
+  global net_before
+  set block [ord::get_db_block]
+  set um [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_pins $net]} {
+      continue
+    }
+    set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$sta_net eq ""} {
+      set sta_net [get_nets -quiet $name]
+    }
+    if {$sta_net eq ""} {
+      utl::error FLW 964 "no timing net for $name"
+    }
+    set box [$net getTermBBox]
+    set_load [expr {0.46 * ([$box dx] + [$box dy]) / double($um)}] $sta_net
+    incr count
+  }
+  utl::info FLW 963 "$count changed nets given a lumped wire load"
+}
+
 global_route -start_incremental
 
 proc swap_to_slvt {inst} {
@@ -97,11 +157,18 @@ foreach name [slew_violators] {
   }
 }
 utl::info FLW 979 "$swapped drivers of nets over the slew limit swapped to SLVT"
+# Design repair also sees its own new nets without wires. In run top-route-6
+# it put BUFx2 in front of 120 um of wire, which read 557 ps once routed, so
+# its buffers start at BUFx6f.
+set small_buffers [get_lib_cells {*/BUFx2_ASAP7* */BUFx3_ASAP7* */BUFx4_ASAP7* */BUFx4f_ASAP7* */BUFx5_ASAP7*}]
 if {[llength [slew_violators]] > 0} {
+  set_dont_use $small_buffers
   if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
     utl::warn FLW 978 "design repair stopped: $message"
   }
+  unset_dont_use $small_buffers
 }
+estimate_changed_nets
 utl::info FLW 977 "[llength [slew_violators]] pins over the slew limit after design repair"
 
 # Design repair estimates its new wires from placement, so on the extracted
@@ -245,24 +312,84 @@ dict for {name net} $slow_nets {
 }
 utl::info FLW 968 "$load_buffers buffers on [dict size $slow_nets] signal nets still over the slew limit, $clock_left clock pins over it left alone"
 
+# ESTIMATES
+legalize_changes
+estimate_changed_nets
+
 # HOLD
 # Paths into the partitions read some 5 ps better on their views than in flat
-# timing of the hierarchy, so the margin is 8 ps. Hold buffers leave 5 ps of
-# setup slack, because the route that follows moves setup by that much.
+# timing of the hierarchy, so the margin is 8 ps.
 #
 # In shift mode the budgets of the top's own inputs count from the mean over
 # every scan_clk register, receive trees included, and the chain at the core
 # mux adds its variation at both ends. On run top-route-5 that left 19 nbr_in
 # inputs at -12.7 ps (SS) and pwdata at -6.4 ps (TT) in shift mode, where
-# functional hold had passed by 5 ps. This session therefore gives those inputs 15 ps
-# less least input delay than the constraints do.
+# functional hold had passed by 5 ps. This session therefore gives those
+# inputs 15 ps less least input delay than the constraints do.
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -min -15 [get_ports {slot_credit nbr_in[*]}]
 set apb_outside [at_mean_arrival pclk]
 set_input_delay {*}$apb_outside -min -15 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
-if {[catch {repair_timing -hold -hold_margin 8 -setup_margin 5 -max_buffer_percent 5} message]} {
-  utl::warn FLW 971 "hold repair stopped: $message"
+
+# Each endpoint under the margin gets a chain of BUFx2 at its pin. The
+# resizer's hold repair read changed nets as bare pins, so in run top-route-6
+# it put up to seven buffers on neighbor inputs that lacked 3 ps, and their
+# setup then missed by 97 ps.
+# A BUFx2 at its load gives at least 9 ps of hold at FF and 16 ps at SS, and
+# costs at most 20 ps of setup at SS. A chain is cut short where it would take
+# setup under 10 ps.
+set hold_margin 8
+set hold_gain {slow 16 fast 9}
+set hold_setup_cost 20
+set hold_setup_margin 10
+set hold_need [dict create]
+set hold_pins [dict create]
+foreach corner $corners {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+      -group_path_count 20000 -endpoint_path_count 1] {
+    lappend found [get_property $path_end endpoint] [get_property $path_end slack]
+  }
+  foreach {pin slack} $found {
+    set name [get_full_name $pin]
+    dict set hold_pins $name $pin
+    set count [expr {int(ceil(($hold_margin - $slack) / [dict get $hold_gain $corner]))}]
+    if {![dict exists $hold_need $name] || $count > [dict get $hold_need $name]} {
+      dict set hold_need $name $count
+    }
+  }
 }
+set hold_setup [dict create]
+dict for {name pin} $hold_pins {
+  dict set hold_setup $name [get_property $pin slack_max]
+}
+set hold_buffers 0
+set hold_short 0
+set hold_skipped 0
+dict for {name count} $hold_need {
+  set pin [dict get $hold_pins $name]
+  set setup [dict get $hold_setup $name]
+  if {[get_property $pin is_port]} {
+    utl::warn FLW 965 "no hold chain at port $name"
+    incr hold_skipped
+    continue
+  }
+  set allowed [expr {max(0, int(floor(($setup - $hold_setup_margin) / $hold_setup_cost)))}]
+  if {$allowed < $count} {
+    utl::warn FLW 966 [format "hold chain at %s cut from %d to %d buffers by %.1f ps of setup slack" \
+      $name $count $allowed $setup]
+    set count $allowed
+    incr hold_short
+  }
+  if {$count > 0} {
+    delay_chain [sta::sta_to_db_pin $pin] $count BUFx2_ASAP7_75t_L "hold_chain_$hold_buffers"
+    for {set index 0} {$index < $count} {incr index} {
+      [$block findNet hold_chain_${hold_buffers}_net_$index] setSigType SIGNAL
+    }
+    incr hold_buffers $count
+  }
+}
+utl::info FLW 971 "$hold_buffers hold buffers at [dict size $hold_need] endpoints, $hold_short chains cut short by setup, $hold_skipped ports left alone"
 
 # SHIFT MODE
 # Delay chains at the scan inputs of the clock muxes. The scan input is used
@@ -291,29 +418,7 @@ foreach line $shift_lines {
 utl::info FLW 970 "$shift_buffers delay buffers at the scan inputs of the clock muxes"
 
 # PLACEMENT
-# Cells that the repair left alone are locked, so that legalization moves only
-# new and resized cells.
-set moved {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $inst_before $name]} {
-    lassign [dict get $inst_before $name] master location orient
-    if {$master eq [[$inst getMaster] getName] && [$inst getPlacementStatus] ne "NONE"} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-      continue
-    }
-  }
-  lappend moved $name
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+set moved [legalize_changes]
 
 # WIRES
 # A net whose pins changed, or that touches a cell that moved or changed,
