@@ -168,14 +168,28 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sig
 	$(call TOP_OPENROAD,eco)
 	head -5 $(TOP_BUILD)/reports/eco.rpt
 
+# THRESHOLD SWAPS ON THE ROUTED LAYOUT
+# Extraction of the repaired layout, then a list of cells that change
+# threshold, which keep their footprint, so the routes stand.
+$(TOP_BUILD)/swap.sig: $(TOP_BUILD)/eco.odb top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/eco.odb $(TOP_COMMON) \
+	  $(TOP_FLOW)/swap_extract.tcl $(TOP_FLOW)/swap.tcl $(TOP_TREE_SCRIPTS)
+
+$(TOP_BUILD)/eco_swaps.txt: $(TOP_BUILD)/swap.sig
+	$(call TOP_OPENROAD,swap_extract)
+	$(call TOP_OPENROAD,swap)
+	head -5 $(TOP_BUILD)/reports/swap.rpt
+
 # FILL, OUTPUTS AND PARASITICS
 TOP_CORNERS := slow typical fast
 TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
   $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
 
-$(TOP_BUILD)/final.sig: $(TOP_BUILD)/eco.odb top-force
+$(TOP_BUILD)/final.sig: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_swaps.txt top-force
 	$(top_require)
-	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/eco.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_swaps.txt $(TOP_COMMON) \
+	  $(TOP_FLOW)/final.tcl
 
 $(TOP_FINAL) &: $(TOP_BUILD)/final.sig
 	$(call TOP_OPENROAD,final)
