@@ -26,6 +26,7 @@ top-route-4          1786d8e     repair       -27.1 (routed)     -81.1     -23.8
 top-groute-4         f6a231c     groute       +13.0 (groute)     0         +10.0     0          not run    6,051 at groute
 top-route-5          c62cf6b     sign-off     -12.6 (sign-off)   -12.6     -140.2 †  0          0          6,086 cells
 top-route-6          50f38b6     sign-off     -96.8 (sign-off)   -2,954    -140.2 †  0          0          6,177 cells
+top-route-7          a0510e6     sign-off     +11.7 (sign-off)   0         -140.2 †  0          0          6,111 cells
 ===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
 
 - ``port-synth-depth``: the partition at ``DESC_DEPTH`` 16, 32 and 48, see *Partition synthesis and descriptor queue depth*.
@@ -46,12 +47,13 @@ top-route-6          50f38b6     sign-off     -96.8 (sign-off)   -2,954    -140.
 - ``top-groute-4``: a trial of tap buffers for the early clock branch, split gated leaves and leaf buffers moved back to their registers, on the placement of ``top-route-4``, through global route with repair, see *Top clock trees with gap taps, judged at global route*. Its flow is that of commit f6a231c.
 - ``top-route-5``: the top from the clock tree stage with the gap taps of ``top-groute-4`` and a repair stage that routes the whole top again, to GDS and through sign-off (SIGNOFF FAIL, 21 checks passed), see *Top rebuilt with gap taps and a full route after the repair*. † The tool row. Twelve misoriented leaf buffers short VDD to VSS.
 - ``top-route-6``: the top from the clock tree stage with every cell in its row's orientation and a new repair stage (one buffer per slow net, no buffers on clock nets, SLVT swaps under 15 ps, 15 ps of extra hold margin on the top's inputs), on the partition RTL of commit ea29538, to GDS and through sign-off (SIGNOFF FAIL, 22 checks passed, every remaining miss pending), see *Top rebuilt with cells in their rows' orientation and a new repair stage*. † The tool row.
+- ``top-route-7``: the top from the repair stage of ``top-route-6``'s routed layout, with hold chains at the endpoints and lumped loads on changed nets (commit 1884a45), then a threshold swap stage on the routed layout (commit a0510e6), to GDS and through sign-off twice (SIGNOFF FAIL, 26 and then 27 checks passed; left open: the tool row and 7 slew pins), see *Top repair stage with hold chains and lumped loads, then threshold swaps*. † The tool row.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.
 The scan flush was seen to fail on netlist copies with one scan input cut, one flop moved to the other clock tree, and one scan enable tied low.
 Flat timing's annotation check was seen to fail on a copy of the top's slow SPEF with one loaded net removed (run ``top-route-2``).
 
-The RTL is frozen at commit ea29538. The partition was signed off on it (layout of ``port-route-3``), and the top of ``top-route-6`` ran through sign-off on it.
+The RTL is frozen at commit ea29538. The partition was signed off on it (layout of ``port-route-3``), and the tops of ``top-route-6`` and ``top-route-7`` ran through sign-off on it.
 It follows the first freeze at commit b6eb367 by three changes to simulation checks only (commits 43e171b, 8c19d32 and ea29538), each for a failing gate-level run of the top.
 The partition's layout was built from the netlist of commit 8c19d32, since ea29538 changes that netlist's cell names and not its logic.

@@ -16,16 +16,16 @@ ibuf_port,timed_endpoints,25026
 ibuf_port,wire_length_um,158909
 ibuf_top,bench_cycles,9806
 ibuf_top,bench_segment_fill_pct,99.94
-ibuf_top,cell_area_um2,6176.82
+ibuf_top,cell_area_um2,6110.97
 ibuf_top,core_area_um2,128647
 ibuf_top,die_area_um2,130422
 ibuf_top,excepted_endpoints,6450
 ibuf_top,exceptions,29
-ibuf_top,hold_slack_ns,-0.140163
+ibuf_top,hold_slack_ns,-0.14016
 ibuf_top,max_delays_ns,11
 ibuf_top,period_ns,1
-ibuf_top,power_mw,145.553
-ibuf_top,setup_slack_ns,-0.096794
+ibuf_top,power_mw,144.908
+ibuf_top,setup_slack_ns,0.0117
 ibuf_top,synth_cells,29536
 ibuf_top,timed_endpoints,36450
-ibuf_top,wire_length_um,1.30257e+06
+ibuf_top,wire_length_um,1.29912e+06
