@@ -90,3 +90,16 @@ flat setup, flat hold at FF            -100.5, +1.5 ps  +17.2, +0.3 ps
 =====================================  ===============  ===============
 
 The static drop on VDD passes by 0.01%, and the hold at FF in flat timing by 0.3 ps, so both stand on thin margins.
+
+Sign-off with the shorter pending list
+--------------------------------------
+
+``signoff run signoff/ibuf_top.toml -j 8 --record`` (signoff 1.6d) was run a third time on the same layout, after the two stale rows were removed, in 41 minutes:
+
+::
+
+    SIGNOFF OPEN ibuf_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slack check is open on the tool row alone (hold at SS -140.2 ps, TT -91.4 ps, FF -61.7 ps, at ``rx3_data[115]``, tried again), and electrical on the slew row (7 pins at SS, 6 at TT and 5 at FF, 361.5 ps at worst).
+Setup (+11.7 ps at SS), the static drop on VDD (1.49%) and power (144.9 mW) are as before, DRC and LVS pass, and mutant 32 again stands as a survivor.
+

@@ -14,7 +14,7 @@ The routed top `ibuf_top` (501.62 x 260 um, run `top-route-7`): partitions at th
 
 The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (26 checks, signoff 1.6d) on the RTL of commit ea29538 and the routed layout of run `port-route-3`. That layout was built from the RTL of commit 8c19d32. Commit ea29538 changes only simulation checks. Its synthesized netlist has other cell names, so the layout was not rebuilt, and the sign-off's equivalence check found the layout's netlist equal to the new RTL.
 
-The top `ibuf_top` is not signed off. Its latest sign-off is that of run `top-route-7` (repair stage of commit 1884a45, threshold swap stage of commit a0510e6): `signoff run signoff/ibuf_top.toml` gave SIGNOFF FAIL, 27 checks passed. Setup, shift-mode hold, output setup, IR drop, DRC, LVS, routing, the grid and the gate-level runs pass. The slack check failed on the tool row for the MAC inputs' functional hold and on two pending rows under which nothing failed any more (setup at SS, shift-mode hold). Those rows are now removed, and the sign-off has not been run again with the shorter list, which leaves the tool row and the slew row open.
+The top `ibuf_top` is not signed off. Its latest sign-off is that of run `top-route-7` (repair stage of commit 1884a45, threshold swap stage of commit a0510e6): `signoff run signoff/ibuf_top.toml` gave SIGNOFF FAIL, 27 checks passed. Setup, shift-mode hold, output setup, IR drop, DRC, LVS, routing, the grid and the gate-level runs pass. The slack check failed on the tool row for the MAC inputs' functional hold and on two pending rows under which nothing failed any more (setup at SS, shift-mode hold). With those rows removed, the sign-off was run again on the same layout (signoff 1.6d): SIGNOFF OPEN, 27 checks passed, open only on the tool row (slack) and the slew row (electrical), with every figure as before.
 
 The RTL is frozen at commit ea29538. It was first frozen at commit b6eb367, and three changes followed, each for a failing sign-off check of the top's gate-level runs from random starts, and each to simulation checks only: the assertions of the elastic buffer and the descriptor queue wait for their side's first reset (commit 43e171b, run `top-route-2`), so does the receive input check of `ibuf_rx_in` (commit 8c19d32, run `top-route-3`), and the fill checks of the elastic buffer and the writer's checks start only after a reset handshake or core reset was seen (commit ea29538, run `top-route-5`). A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
 
@@ -22,8 +22,8 @@ Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`do
 
 Open at the top (run `top-route-7`, the latest sign-off):
 
-- Receive inputs miss hold in functional mode by up to 140.2 ps at SS. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands as a tool row in `signoff/pending` (tried again with signoff 1.6d in this run), which covers every functional hold item of the top. Flat timing, which sees the receive registers, meets functional hold at SS by 8.4 ps. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
-- Slew: 7 pins over the 320 ps limit at SS (361.5 ps at worst, crossbar column register inputs), against 27 in run `top-route-6`. Their drivers are SLVT already. A larger driver or a buffer needs a route, which the threshold swap stage does not make.
+- Receive inputs miss hold in functional mode by up to 140.2 ps at SS. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands as a tool row in `signoff/pending` (tried again with signoff 1.6d in both sign-offs of this run), which covers every functional hold item of the top. Flat timing, which sees the receive registers, meets functional hold at SS by 8.4 ps. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
+- Slew: 7 pins over the 320 ps limit at SS (361.5 ps at worst, crossbar column register inputs), against 27 in run `top-route-6`. Their drivers are SLVT already, and their routes run up to 2.6 times their pin boxes. Repeaters and a new route of those nets were tried on the routed database in run `top-slew-1` and not committed: the router reads 134 M1 and 170 M2 spacing errors into that database with nothing changed, and no trial's route converged. One of the 7 is a clock pin (`early_tap_0`, 331.3 ps), whose fix belongs to the tree stage.
 - Thin margins: the static drop on VDD is 1.49% against 1.5%, and flat hold at FF passes by 0.3 ps.
 - The mutants check passes, but in both sign-off runs of `top-route-7` mutant 32 (`ibuf_writer` line 127, `push_fire` stuck at 0) stands as a survivor, since its equivalence proof ended without a result. CI's run of the same RTL gave it the verdict equivalent.
 
