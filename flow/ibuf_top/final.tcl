@@ -1,34 +1,5 @@
 source flow/scripts/setup.tcl
-read_db $build_dir/eco.odb
-
-# THRESHOLD SWAPS
-# Each listed cell takes the master that swap.tcl chose, of the same footprint.
-set block [ord::get_db_block]
-set channel [open $build_dir/eco_swaps.txt]
-set lines [split [string trim [read $channel]] "\n"]
-close $channel
-set swapped 0
-foreach line $lines {
-  if {$line eq ""} {
-    continue
-  }
-  # Names keep their escapes, so the line is split as text, not as a list.
-  if {![regexp {^(\S+)\s+(\S+)$} $line -> name master_name]} {
-    utl::error FLW 510 "unreadable line in eco_swaps.txt: $line"
-  }
-  set inst [$block findInst $name]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    utl::error FLW 511 "no cell $name or no master $master_name"
-  }
-  set old [$inst getMaster]
-  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
-    utl::error FLW 512 "$master_name has another footprint than [$old getName]"
-  }
-  $inst swapMaster $master
-  incr swapped
-}
-utl::info FLW 513 "$swapped cells swapped to the masters of eco_swaps.txt"
+read_db $build_dir/slew.odb
 
 # FILL
 # Plain fillers only, since decap cells after routing can break spacing to
