@@ -28,6 +28,8 @@ top-route-5          c62cf6b     sign-off     -12.6 (sign-off)   -12.6     -140.
 top-route-6          50f38b6     sign-off     -96.8 (sign-off)   -2,954    -140.2 †  0          0          6,177 cells
 top-route-7          a0510e6     sign-off     +11.7 (sign-off)   0         -140.2 †  0          0          6,111 cells
 top-slew-1           none        droute       not reached        n/a       n/a       n/a        304 §      not kept
+top-slew-2           none        slew stage   +9.0 (stage)       0         -17.3 FF  0          0 (route)  not kept
+top-slew-3           1ca9603     sign-off     +11.5 (sign-off)   0         -140.2 †  0          0          6,116 cells
 ===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
 
 - ``port-synth-depth``: the partition at ``DESC_DEPTH`` 16, 32 and 48, see *Partition synthesis and descriptor queue depth*.
@@ -50,6 +52,8 @@ top-slew-1           none        droute       not reached        n/a       n/a  
 - ``top-route-6``: the top from the clock tree stage with every cell in its row's orientation and a new repair stage (one buffer per slow net, no buffers on clock nets, SLVT swaps under 15 ps, 15 ps of extra hold margin on the top's inputs), on the partition RTL of commit ea29538, to GDS and through sign-off (SIGNOFF FAIL, 22 checks passed, every remaining miss pending), see *Top rebuilt with cells in their rows' orientation and a new repair stage*. † The tool row.
 - ``top-route-7``: the top from the repair stage of ``top-route-6``'s routed layout, with hold chains at the endpoints and lumped loads on changed nets (commit 1884a45), then a threshold swap stage on the routed layout (commit a0510e6), to GDS and through sign-off three times (SIGNOFF FAIL with 26 and then 27 checks passed, then SIGNOFF OPEN with 27 passed after the stale pending rows were removed; left open: the tool row and 7 slew pins), see *Top repair stage with hold chains and lumped loads, then threshold swaps*. † The tool row.
 - ``top-slew-1``: three trials of a slew repair stage (repeaters on the 14 signal nets over 300 ps, three ways of routing the clock net) on the routed database of ``top-route-7``, and a detailed route of that database with no change, never committed, see *Slew repair trials on the routed top*. § The router reads 134 M1 and 170 M2 spacing errors into the saved database with nothing changed, and no trial's route converged.
+- ``top-slew-2``: the slew repair stage with the tree builder's spacing rule taken off every net and the early branch's western half root moved halfway to its loads, never committed, see *Slew repair with the tree's spacing rule removed*. The route converged and every pin met the slew limit, but the move made the branch's taps later and hold at FF failed by 17.3 ps (the stage's own extraction).
+- ``top-slew-3``: the slew repair stage without the clock move (``make top-slew top-final``), then sign-off (SIGNOFF OPEN, 27 checks passed; left open: the tool row and one clock pin over the slew limit), see *Slew repair stage on the routed top*. † The tool row.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.
