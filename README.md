@@ -23,7 +23,7 @@ Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`do
 Open at the top (run `top-slew-3`, the latest sign-off):
 
 - Receive inputs miss hold in functional mode by up to 140.2 ps at SS. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands as a tool row in `signoff/pending` (tried again with signoff 1.6d in this run), which covers every functional hold item of the top. Flat timing, which sees the receive registers, meets functional hold at SS by 8.5 ps. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
-- Slew: one clock pin over the 320 ps limit, `early_tap_0` A at 331.3 ps at SS (327.0 at TT, 329.1 at FF). It is the port 0 tap of the early branch's western half, whose root stands near the east end of its taps, so 502 um of mostly M4 wire lie between them. Moving that root on the routed layout made every tap later and broke hold at FF by 17.3 ps (run `top-slew-2`), so the fix belongs to the clock tree stage and needs a new route of the top, which has not been run. The slew repair stage cleared the 6 signal pins of `top-route-7` with 34 repeaters.
+- Slew: one clock pin over the 320 ps limit, `early_tap_0` A at 331.3 ps at SS (327.0 at TT, 329.1 at FF). It is the port 0 tap of the early branch's western half, whose root stands near the east end of its taps, so 502 um of mostly M4 wire lie between them. Moving that root on the routed layout made every tap later and broke hold at FF by 17.3 ps (run `top-slew-2`), so the fix belongs to the clock tree stage and needs a new route of the top. A trial of that stage, judged at global route and not committed (run `top-cts-3`), cleared the pin but raised core skew at SS to 107.6 ps, with partition 4's clock pin early. The slew repair stage cleared the 6 signal pins of `top-route-7` with 34 repeaters.
 - Thin margins: the static drop on VDD is 1.49% against 1.5%, and flat hold at FF passes by 0.6 ps.
 - The mutants check passes, but in the sign-off mutant 32 (`ibuf_writer` line 127, `push_fire` stuck at 0) stands as a survivor, since its equivalence proof ended without a result. CI's run of the same RTL gave it the verdict equivalent. Mutant 6 survives as well, the partition's survivor in `ibuf_rx_in` listed below.
 
