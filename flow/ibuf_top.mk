@@ -182,8 +182,9 @@ $(TOP_BUILD)/eco_swaps.txt: $(TOP_BUILD)/swap.sig
 	head -5 $(TOP_BUILD)/reports/swap.rpt
 
 # SLEW REPAIR ON THE ROUTED LAYOUT
-# The swaps are applied, then repeaters and wider clock wires go on the nets
-# still over the slew limit, and those nets alone are routed again.
+# The swaps are applied, then repeaters go on the signal nets still over the
+# slew limit and on the far end of a clock net over it, and those nets alone
+# are routed again.
 $(TOP_BUILD)/slew.sig: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_swaps.txt top-force
 	$(top_require)
 	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef \
@@ -193,14 +194,27 @@ $(TOP_BUILD)/slew.odb: $(TOP_BUILD)/slew.sig
 	$(call TOP_OPENROAD,slew)
 	head -5 $(TOP_BUILD)/reports/slew.rpt
 
+# HOLD REPAIR ON THE ROUTED LAYOUT
+# Endpoints under the hold margin after the slew stage, such as the SRAM
+# inputs behind a clock repeater, get delay chains, and those nets alone are
+# routed again.
+$(TOP_BUILD)/hold.sig: $(TOP_BUILD)/slew.odb top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/slew.odb $(TOP_BUILD)/slew.spef \
+	  $(TOP_COMMON) $(TOP_FLOW)/hold.tcl $(TOP_TREE_SCRIPTS)
+
+$(TOP_BUILD)/hold.odb: $(TOP_BUILD)/hold.sig
+	$(call TOP_OPENROAD,hold)
+	head -5 $(TOP_BUILD)/reports/hold.rpt
+
 # FILL, OUTPUTS AND PARASITICS
 TOP_CORNERS := slow typical fast
 TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
   $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
 
-$(TOP_BUILD)/final.sig: $(TOP_BUILD)/slew.odb top-force
+$(TOP_BUILD)/final.sig: $(TOP_BUILD)/hold.odb top-force
 	$(top_require)
-	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/slew.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
 
 $(TOP_FINAL) &: $(TOP_BUILD)/final.sig
 	$(call TOP_OPENROAD,final)
@@ -238,10 +252,11 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/klayout.lyt $(TOP_BUILD)/gds.sig
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call TOP_OPENROAD,picture)
 
-.PHONY: top-cts top-groute top-route top-eco top-slew top-final
+.PHONY: top-cts top-groute top-route top-eco top-slew top-hold top-final
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/routed.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-slew: $(TOP_BUILD)/slew.odb
+top-hold: $(TOP_BUILD)/hold.odb
 top-final: $(TOP_FINAL) $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png

@@ -50,6 +50,7 @@ report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
 set signal_nets [dict create]
 set clock_nets [dict create]
+set clock_far [dict create]
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
     continue
@@ -64,6 +65,10 @@ foreach line [split $report "\n"] {
   if {[$net getSigType] eq "CLOCK"} {
     if {$slew > 320} {
       dict set clock_nets [$net getName] $net
+      # The report lists the worst pin first: that is the net's far end.
+      if {![dict exists $clock_far [$net getName]]} {
+        dict set clock_far [$net getName] [sta::sta_to_db_pin $pin]
+      }
     }
   } else {
     dict set signal_nets [$net getName] $net
@@ -151,14 +156,55 @@ dict for {name net} $signal_nets {
 utl::info FLW 524 "$repeaters repeaters on [dict size $signal_nets] signal nets"
 
 # CLOCK NETS
-# A clock net keeps its cells and its route. With the driver of the early
-# branch's western half moved halfway to the centre of its loads (run
-# top-slew-2), its own input wire grew by 104 um, the driver took 28 ps more
-# at FF and tap 5 another 16, and the registers behind u_regs' locked gate
-# then missed hold by 17.3 ps.
+# A clock net over the limit keeps its driver where it is. With the driver of
+# the early branch's western half moved halfway to the centre of its loads
+# (run top-slew-2), its own input wire grew by 104 um, the driver took 28 ps
+# more at FF and tap 5 another 16, and the registers behind u_regs' locked
+# gate then missed hold by 17.3 ps. The net's far end gets a repeater of the
+# tree's tap master instead: the loads within 70 um of the pin with the
+# slowest edge are driven from their centre, so that the driver no longer
+# sees the last stretch of wire and the far loads get a sharp edge. The
+# repeater's delay stands in for the wire delay that it takes off.
+set clock_repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set clock_repeaters 0
 dict for {name net} $clock_nets {
-  utl::warn FLW 531 "clock net $name is over 320 ps and left as it is"
+  set far [dict get $clock_far $name]
+  lassign [centre $far] far_x far_y
+  set group {}
+  set load_x 0
+  set load_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [centre $iterm] x y
+    if {abs($x - $far_x) + abs($y - $far_y) <= 70 * $um} {
+      lappend group $iterm
+      incr load_x $x
+      incr load_y $y
+    }
+  }
+  set load_x [expr {$load_x / [llength $group]}]
+  set load_y [expr {$load_y / [llength $group]}]
+  set buffer [odb::dbInst_create $block $clock_repeater_master clock_repeater_$clock_repeaters]
+  $buffer setLocation [expr {$load_x - [$clock_repeater_master getWidth] / 2}] \
+    [expr {$load_y - [$clock_repeater_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set downstream [odb::dbNet_create $block clock_repeater_net_$clock_repeaters]
+  $downstream setSigType CLOCK
+  [$buffer findITerm Y] connect $downstream
+  foreach iterm $group {
+    utl::info FLW 532 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from clock net $name to the repeater's net"
+    $iterm disconnect
+    $iterm connect $downstream
+  }
+  dict set touched $name 1
+  dict set touched [$downstream getName] 1
+  lappend new_cells $buffer
+  incr clock_repeaters
 }
+utl::info FLW 533 "$clock_repeaters repeaters on [dict size $clock_nets] clock nets"
 
 # CLOCK TREE RULES
 # The tree builder's double-spacing rule stays on the clock nets after
