@@ -16,7 +16,7 @@ ibuf_port,timed_endpoints,25026
 ibuf_port,wire_length_um,158909
 ibuf_top,bench_cycles,9806
 ibuf_top,bench_segment_fill_pct,99.94
-ibuf_top,cell_area_um2,6115.93
+ibuf_top,cell_area_um2,6122.1
 ibuf_top,core_area_um2,128647
 ibuf_top,die_area_um2,130422
 ibuf_top,excepted_endpoints,6450
@@ -24,8 +24,8 @@ ibuf_top,exceptions,29
 ibuf_top,hold_slack_ns,-0.14016
 ibuf_top,max_delays_ns,11
 ibuf_top,period_ns,1
-ibuf_top,power_mw,144.904
-ibuf_top,setup_slack_ns,0.011459
+ibuf_top,power_mw,144.908
+ibuf_top,setup_slack_ns,0.011832
 ibuf_top,synth_cells,29536
 ibuf_top,timed_endpoints,36450
-ibuf_top,wire_length_um,1.298e+06
+ibuf_top,wire_length_um,1.29811e+06

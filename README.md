@@ -6,25 +6,24 @@ Hammamet-IBUF is the ingress buffer of one quarter of a 32-port 50GbE aggregatio
 
 The routed port partition `ibuf_port` (113.4 x 56.7 um, run `port-route-3`).
 
-![Routed ibuf_top, run top-slew-3](doc/ibuf_top_layout.png)
+![Routed ibuf_top, run top-hold-1](doc/ibuf_top_layout.png)
 
-The routed top `ibuf_top` (501.62 x 260 um, run `top-slew-3`): partitions at the north and south edges, the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden.
+The routed top `ibuf_top` (501.62 x 260 um, run `top-hold-1`): partitions at the north and south edges, the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden.
 
 ## Status
 
 The partition `ibuf_port` is signed off: `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (26 checks, signoff 1.6d) on the RTL of commit ea29538 and the routed layout of run `port-route-3`. That layout was built from the RTL of commit 8c19d32. Commit ea29538 changes only simulation checks. Its synthesized netlist has other cell names, so the layout was not rebuilt, and the sign-off's equivalence check found the layout's netlist equal to the new RTL.
 
-The top `ibuf_top` is not signed off. Its latest sign-off is that of run `top-slew-3`, the slew repair stage of commit 1ca9603 on the repaired layout of run `top-route-7` (repair stage of commit 1884a45, threshold swap stage of commit a0510e6): `signoff run signoff/ibuf_top.toml` gave SIGNOFF OPEN, 27 checks passed (signoff 1.6d). Setup, shift-mode hold, output setup, IR drop, DRC, LVS, routing, the grid and the gate-level runs pass. Open are only the tool row for the MAC inputs' functional hold (slack) and one clock pin over the slew limit (electrical).
+The top `ibuf_top` is not signed off. Its latest sign-off is that of run `top-hold-1`, the slew and hold stages of commit ee41427 on the repaired layout of run `top-route-7` (repair stage of commit 1884a45, threshold swap stage of commit a0510e6): `signoff run signoff/ibuf_top.toml` gave SIGNOFF OPEN, 28 checks passed (signoff 1.6d). Setup, shift-mode hold, output setup, the slew and capacitance limits, IR drop, DRC, LVS, routing, the grid and the gate-level runs pass. Open is only the tool row for the MAC inputs' functional hold (slack). The slew limit, open in run `top-slew-3` on one clock pin (`early_tap_0` A at 331.3 ps), passes: the slew stage now drives the far end of a clock net over the limit from a repeater, here taps 0 and 4 of the early branch's western half from one between them (31.5 ps at `early_tap_0`, and 305.3 ps at worst in the design at SS). The taps came 9 and 18 ps later at FF, and the new hold stage gave the 77 endpoints then under 8 ps, SRAM inputs behind tap 4 among them, 81 delay buffers. The SRAMs behind tap 4 now run only 69.0 ps ahead of the flops' mean at SS, less than the plan's 80 ps.
 
 The RTL is frozen at commit ea29538. It was first frozen at commit b6eb367, and three changes followed, each for a failing sign-off check of the top's gate-level runs from random starts, and each to simulation checks only: the assertions of the elastic buffer and the descriptor queue wait for their side's first reset (commit 43e171b, run `top-route-2`), so does the receive input check of `ibuf_rx_in` (commit 8c19d32, run `top-route-3`), and the fill checks of the elastic buffer and the writer's checks start only after a reset handshake or core reset was seen (commit ea29538, run `top-route-5`). A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
 
 Landed and checked in CI: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the design review table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`), the RTL, the reference model (`model/`), the top-level testbench (`tb/ibuf_tb.sv`, eight runs), the constraints of both levels in both modes (`constraints/`), and the flows of both levels (`flow/`).
 
-Open at the top (run `top-slew-3`, the latest sign-off):
+Open at the top (run `top-hold-1`, the latest sign-off):
 
-- Receive inputs miss hold in functional mode by up to 140.2 ps at SS. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands as a tool row in `signoff/pending` (tried again with signoff 1.6d in this run), which covers every functional hold item of the top. Flat timing, which sees the receive registers, meets functional hold at SS by 8.5 ps. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
-- Slew: one clock pin over the 320 ps limit, `early_tap_0` A at 331.3 ps at SS (327.0 at TT, 329.1 at FF). It is the port 0 tap of the early branch's western half, whose root stands near the east end of its taps, so 502 um of mostly M4 wire lie between them. Moving that root on the routed layout made every tap later and broke hold at FF by 17.3 ps (run `top-slew-2`), so the fix belongs to the clock tree stage and needs a new route of the top. A trial of that stage, judged at global route and not committed (run `top-cts-3`), cleared the pin but raised core skew at SS to 107.6 ps, with partition 4's clock pin early. The slew repair stage cleared the 6 signal pins of `top-route-7` with 34 repeaters.
-- Thin margins: the static drop on VDD is 1.49% against 1.5%, and flat hold at FF passes by 0.6 ps.
+- Receive inputs miss hold in functional mode by up to 140.2 ps at SS. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands as a tool row in `signoff/pending` (tried again with signoff 1.6d in this run, -140.2 ps at SS), which covers every functional hold item of the top. Flat timing, which sees the receive registers, meets functional hold at SS by 8.5 ps. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
+- Thin margins: the static drop on VDD is 1.45% against 1.5%, shift-mode hold at FF passes by 1.5 ps at sign-off (`pwdata[20]`), and flat hold at FF by 0.5 ps (partition outputs into the packer's head registers).
 - The mutants check passes, but in the sign-off mutant 32 (`ibuf_writer` line 127, `push_fire` stuck at 0) stands as a survivor, since its equivalence proof ended without a result. CI's run of the same RTL gave it the verdict equivalent. Mutant 6 survives as well, the partition's survivor in `ibuf_rx_in` listed below.
 
 Open elsewhere:
@@ -39,17 +38,17 @@ Open elsewhere:
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | setup +9.3 ps, hold +9.5 ps (func and shift), all corners (sign-off) | port-route-3 |
-| Core clock, top | 1.0 GHz at SS | setup +11.5 ps at SS, shift-mode hold met (sign-off); functional hold at the receive inputs is the tool row, met by +8.5 ps at SS and +0.6 ps at FF in flat timing | top-slew-3 |
+| Core clock, top | 1.0 GHz at SS | setup +11.8 ps at SS, shift-mode hold met (sign-off); functional hold at the receive inputs is the tool row, met by +8.5 ps at SS and +0.5 ps at FF in flat timing | top-hold-1 |
 | Cells, partition | 22,000 | 22,234 at synthesis (`DESC_DEPTH` 16) | port-route-3 |
-| Cells, top | 19,000 | 29,536 at synthesis, 40,472 routed | top-slew-3 |
+| Cells, top | 19,000 | 29,536 at synthesis, 40,554 routed | top-hold-1 |
 | Segment fill, sustained workload | at least 90% | 99.94% | bench, commit 48f1a0c |
 | Partition utilization | 58%, 2:1 | 58.1%, 2.000:1 | port-route-3 |
-| Core insertion and skew | 600 ps, 100 ps | 442.3 to 526.3 ps at SS, skew 84.0 ps at SS and 78.9 ps at FF over 19,391 core flops (flat, extracted); the SRAM clock pins run 80.1 to 172.6 ps ahead of the flops' mean at SS | top-slew-3 |
-| Receive insertion and skew | 350 ps, 80 ps | 245.9 to 269.2 ps at SS, skew 22.7 ps (flat, extracted) | top-slew-3 |
-| Top channels | at most 12 um | 11.98 um | top-slew-3 |
-| SLVT share | at most 25% of cells | 0.8% (partition), 0.8% (top) | port-route-3, top-slew-3 |
-| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.20% (partition), 1.49% VDD and 1.34% VSS (top), 1.69% and 1.53% added | port-route-3, top-slew-3 |
-| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (2 cells), 1.96% top (1,642 cells) | port-route-3, top-slew-3 |
+| Core insertion and skew | 600 ps, 100 ps | 442.2 to 526.3 ps at SS, skew 84.1 ps at SS and 79.3 ps at FF over 19,391 core flops (flat, extracted); the SRAM clock pins run 69.0 to 172.7 ps ahead of the flops' mean at SS | top-hold-1 |
+| Receive insertion and skew | 350 ps, 80 ps | 245.9 to 269.2 ps at SS, skew 22.7 ps (flat, extracted) | top-hold-1 |
+| Top channels | at most 12 um | 11.98 um | top-hold-1 |
+| SLVT share | at most 25% of cells | 0.8% (partition), 0.8% (top) | port-route-3, top-hold-1 |
+| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.20% (partition), 1.45% VDD and 1.30% VSS (top), 1.65% and 1.49% added | port-route-3, top-hold-1 |
+| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (2 cells), 2.05% top (1,723 cells) | port-route-3, top-hold-1 |
 
 The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate.
 `runs/index.rst` lists every run.
