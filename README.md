@@ -24,7 +24,7 @@ Open at the top (run `top-hold-1`, the latest sign-off):
 
 - Receive inputs miss hold in functional mode by up to 140.2 ps at SS. The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit inside the partitions about 240 ps down their trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which has no receive register, the budget counts from the die pin instead. This stands as a tool row in `signoff/pending` (tried again with signoff 1.6d in this run, -140.2 ps at SS), which covers every functional hold item of the top. Flat timing, which sees the receive registers, meets functional hold at SS by 8.5 ps. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
 - Thin margins: the static drop on VDD is 1.45% against 1.5%, shift-mode hold at FF passes by 1.5 ps at sign-off (`pwdata[20]`), and flat hold at FF by 0.5 ps (partition outputs into the packer's head registers).
-- The mutants check passes, but in the sign-off mutant 32 (`ibuf_writer` line 127, `push_fire` stuck at 0) stands as a survivor, since its equivalence proof ended without a result. CI's run of the same RTL gave it the verdict equivalent. Mutant 6 survives as well, the partition's survivor in `ibuf_rx_in` listed below.
+- The mutants check passes, but mutant 32 (`ibuf_writer` line 127, `push_fire` stuck at 0) stands as a survivor, since its equivalence proof ended without a result: in the sign-off of run `top-hold-1` and in CI on commit 40f4a63, where earlier CI runs of the same RTL had given it the verdict equivalent. By reasoning, not by a proof that ended: the mutant stalls a frame's good last word only in the cycle when the previous frame's descriptor is pushed. That descriptor waits for the acknowledgements of both banks. A frame's word waits until its bank is no longer pending, so by the time the next frame's second word is taken, both banks have cleared, and the push follows within one cycle. That frame's last good word comes at least two words later, since a frame of three words or fewer is a runt. So no test can tell the mutant apart, and none was added. Mutant 6 survives as well, the partition's survivor in `ibuf_rx_in` listed below.
 
 Open elsewhere:
 
