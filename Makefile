@@ -42,10 +42,14 @@ lint: $(LINT_DIR)/icg_stand_in.sv
 	done
 
 # SIGN-OFF
-# Both levels are built to GDS, the partition is signed off ahead of the top,
-# and the own checks run on the final layouts. Every check runs even after an
-# earlier one fails, and the target fails at the end if any did.
+# Both levels are built to GDS. The partition is signed off beside the top's
+# flow, which needs only its views, and the own checks run beside the top's
+# sign-off, except the target scripts, which read both reports. Every check
+# runs even after an earlier one fails, and the target fails at the end if any
+# did. The two commands that run side by side write their output to logs,
+# which are shown when they end.
 SIGNOFF_THREADS := 8
+SIGNOFF_SIDE_THREADS := 6
 
 .PHONY: signoff scan-flush-port-final
 
@@ -54,11 +58,23 @@ scan-flush-port-final:
 
 signoff:
 	$(MAKE) port-final port-timing
-	$(MAKE) top-final
-	@status=0; \
-	signoff run signoff/ibuf_port.toml -j $(SIGNOFF_THREADS) --out build/ibuf_port/signoff || status=1; \
-	signoff run signoff/ibuf_top.toml -j $(SIGNOFF_THREADS) --out build/ibuf_top/signoff || status=1; \
-	for check in reset-x scan-flush-port-final scan-flush-top flat-timing targets-port targets-top; do \
+	@mkdir -p build/checks; status=0; \
+	echo "signoff: ibuf_port sign-off runs beside the top flow, output in build/checks/signoff_port.log"; \
+	signoff run signoff/ibuf_port.toml -j $(SIGNOFF_SIDE_THREADS) --out build/ibuf_port/signoff \
+	  > build/checks/signoff_port.log 2>&1 & port=$$!; \
+	$(MAKE) top-final; built=$$?; \
+	wait $$port || status=1; \
+	cat build/checks/signoff_port.log; \
+	if [ $$built -ne 0 ]; then echo "signoff: top-final failed"; exit 1; fi; \
+	echo "signoff: ibuf_top sign-off runs beside the own checks, output in build/checks/signoff_top.log"; \
+	signoff run signoff/ibuf_top.toml -j $(SIGNOFF_THREADS) --out build/ibuf_top/signoff \
+	  > build/checks/signoff_top.log 2>&1 & top=$$!; \
+	for check in reset-x scan-flush-port-final scan-flush-top flat-timing; do \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	wait $$top || status=1; \
+	cat build/checks/signoff_top.log; \
+	for check in targets-port targets-top; do \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
