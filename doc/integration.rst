@@ -38,7 +38,7 @@ The mux is a plain multiplexer, so ``test_mode`` must only change while the cloc
 
 Port budgets count from the mean clock arrival at the block's registers.
 The switch top should therefore balance ``core_clk`` to that mean, which is planned at 550 ps after the pin (at most 600 ps), and each receive clock to its mean, planned at 300 ps (at most 350 ps).
-The block's Liberty view gives the measured latencies.
+The block's Liberty view gives the arcs against the pins, and the run records give the measured mean arrivals.
 
 Resets
 ------
@@ -147,7 +147,14 @@ Hand-off items
 --------------
 
 Each is built from the repository by its Makefile.
-The first routed top (run ``top-route-2``) has all of them, but it is not signed off, and the block's own Liberty view is not written yet.
+``make top-views`` writes the block's LEF and its Liberty for SS, TT and FF from the final layout, each corner in a session of its own and from the functional SDC without its driving cell.
+The views of run ``top-hold-1`` were written that way, but that layout is not signed off.
+The LEF blocks every layer from M1 to M9 over the whole die and gives the supplies as the M9 straps.
+
+The timing model ends each clock's tree at the first hardened cell, so ``rx0_clk`` to ``rx7_clk`` show only the 38 ps (SS) to the partitions' pins.
+The partitions' own insertion is inside the arcs of the MAC inputs.
+In the views of run ``top-hold-1``, ``rx3_data[115]`` must be held 201 ps at SS (151 ps at TT, 123 ps at FF) after ``rx3_clk`` at the pin.
+A MAC that launches from the pin's clock must meet that, and one that launches from a clock balanced to the registers' mean arrival (their insertion is 245.9 to 269.2 ps at SS in that run) meets it with the 80 ps of the specification, as flat timing of the hierarchy shows.
 
 ============================================  ==============================================================
 Item                                          Content

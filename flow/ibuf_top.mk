@@ -248,15 +248,44 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/klayout.lyt $(TOP_BUILD)/gds.sig
 	grep -E 'WARN' $(TOP_BUILD)/logs/gds.log | head -5 || true
 	! grep -q ERROR $(TOP_BUILD)/logs/gds.log
 
+# HAND-OFF VIEWS
+# The top's abstract and timing model, for the switch that carries four of
+# these blocks. As for the partition, each corner is written in a session of
+# its own, and the views are timed without the SDC's driving cell.
+TOP_VIEW_DIR := $(TOP_BUILD)/views
+TOP_HANDOFF := $(TOP_VIEW_DIR)/ibuf_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEW_DIR)/ibuf_top_$(corner).lib)
+TOP_VIEW_RUN = DESIGN=ibuf_top THREADS=$(TOP_THREADS) BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
+  SDC_FILE=$(TOP_BUILD)/views.sdc TOP_SDC_FILE=$(TOP_BUILD)/views.sdc PORT_VIEWS=$(TOP_PORT_VIEWS) \
+  TOP_FLOW=$(TOP_FLOW) CORNER=$(1) \
+  openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/views.tcl \
+  > $(TOP_BUILD)/logs/views_$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/views_$(1).log; exit 1; }
+
+$(TOP_BUILD)/views.sdc: $(TOP_SDC)
+	grep -v '^ *set_driving_cell' $(TOP_SDC) > $@
+
+$(TOP_BUILD)/views.sig: $(TOP_FINAL) $(TOP_BUILD)/views.sdc top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_FINAL) $(TOP_BUILD)/views.sdc $(TOP_COMMON) \
+	  $(TOP_FLOW)/views.tcl $(TOP_FLOW)/stage.tcl
+
+$(TOP_VIEW_DIR)/ibuf_top.lef $(TOP_VIEW_DIR)/ibuf_top_slow.lib &: $(TOP_BUILD)/views.sig
+	mkdir -p $(TOP_VIEW_DIR)
+	$(call TOP_VIEW_RUN,slow)
+
+$(TOP_VIEW_DIR)/ibuf_top_%.lib: $(TOP_BUILD)/views.sig
+	mkdir -p $(TOP_VIEW_DIR)
+	$(call TOP_VIEW_RUN,$*)
+
 # PICTURE
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call TOP_OPENROAD,picture)
 
-.PHONY: top-cts top-groute top-route top-eco top-slew top-hold top-final
+.PHONY: top-cts top-groute top-route top-eco top-slew top-hold top-final top-views
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/routed.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-slew: $(TOP_BUILD)/slew.odb
 top-hold: $(TOP_BUILD)/hold.odb
-top-final: $(TOP_FINAL) $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png
+top-final: $(TOP_FINAL) $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png $(TOP_HANDOFF)
+top-views: $(TOP_HANDOFF)
