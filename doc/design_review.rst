@@ -45,7 +45,7 @@ Every bench run and RTL assertion named below passes at commit 48f1a0c, on RTL a
      - Raising every deficit without a limit lets an idle queue bank credit (456,000 bytes after 100 us). It then takes its full line rate for about 180 us, or wraps negative and starves.
      - serious
      - Every deficit is capped at its queue's quantum, so a deficit stays between -2,000 bytes and the quantum. The first fix, which cleared a queue's deficit when it emptied, was replaced by R13.
-     - Assertions ``a_deficit_floor`` and ``a_deficit_cap`` in ``ibuf_packer``. ``+test=sched``, queue 13 idle for 3,000 cycles under full load, then every queue's share checked against its quantum.
+     - Assertions ``a_deficit_floor`` and ``a_deficit_cap`` in ``ibuf_packer``. ``+test=sched``, queue 13 idle under full load, then every queue's share checked against its quantum: 3,000 cycles in the bench, 100,000 in ``make sched-long`` outside CI.
    * - R7
      - A receive reset alone clears the write pointer while the read pointer stays at 17. The Gray jump from 20 to 0 can be captured as 31, a clean capture reads 47 words, and stale words are stored as frames. A short core reset alone likewise pops 20 words of which 17 were delivered.
      - serious

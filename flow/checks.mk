@@ -15,6 +15,31 @@ scan-flush-port: build/ibuf_port/placed.odb
 scan-flush-top:
 	python3 scripts/scan_flush_top.py --db build/ibuf_top/final.odb --build $(CHECKS_BUILD)/scan_flush_top
 
-.PHONY: reset-x scan-flush-port scan-flush-top
+# LONG SCHEDULING RUN
+# The bench idles queue 13 for 3,000 cycles under full load, to stay within its
+# time budget. This run, outside CI, idles it for 100,000 cycles, as the design
+# review's case of an idle queue asks, and checks every queue's share after it.
+# Another packer can be named for a trial (SCHED_LONG_PACKER).
+SCHED_LONG_BUILD := $(CHECKS_BUILD)/sched_long
+SCHED_LONG_PACKER ?= rtl/ibuf_packer.sv
+SCHED_LONG_RTL := $(filter-out rtl/ibuf_packer.sv,$(RTL_FILES)) $(SCHED_LONG_PACKER)
+
+sched-long: $(LINT_DIR)/icg_stand_in.sv
+	rm -rf $(SCHED_LONG_BUILD)
+	mkdir -p $(SCHED_LONG_BUILD)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module ibuf_tb \
+	  -j 4 -Mdir $(SCHED_LONG_BUILD)/obj $(SCHED_LONG_RTL) model/ibuf_model_pkg.sv tb/ibuf_tb.sv \
+	  tb/fakeram_256x128.v $(LINT_DIR)/icg_stand_in.sv > $(SCHED_LONG_BUILD)/build.log 2>&1 || \
+	  { tail -20 $(SCHED_LONG_BUILD)/build.log; exit 1; }
+	@$(SCHED_LONG_BUILD)/obj/Vibuf_tb +test=sched +queue_idle_cycles=100000 +period_ns=1.0 \
+	  > $(SCHED_LONG_BUILD)/run.log 2>&1; code=$$?; \
+	grep -E 'took|BENCH|FIGURE|fail|rror' $(SCHED_LONG_BUILD)/run.log | tail -40; \
+	if [ $$code -ne 0 ] || ! grep -q -x 'BENCH PASS' $(SCHED_LONG_BUILD)/run.log || \
+	  grep -q -E 'BENCH FAIL|Assertion failed|%Error' $(SCHED_LONG_BUILD)/run.log; then \
+	  echo "FAIL sched-long: see $(SCHED_LONG_BUILD)/run.log"; exit 1; \
+	fi; \
+	echo "PASS sched-long: queue 13 idle for 100,000 cycles, every share within its quantum"
+
+.PHONY: reset-x scan-flush-port scan-flush-top sched-long
 
 .DEFAULT_GOAL := $(CHECKS_GOAL)

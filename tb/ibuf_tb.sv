@@ -93,6 +93,7 @@ module ibuf_tb;
   // BENCH STATE
   slot_checker scoreboard = new();
   string test_name = "workload";
+  int queue_idle_cycles = 3000;            // idle time of queue 13 in test_sched
   int unsigned seed = 1;
   enable_state_t enable_state = ENABLE_OFF;
   bit monitor_on;
@@ -1446,10 +1447,12 @@ module ibuf_tb;
       auto_traffic[p] = 1'b1;
     end
 
-    // Queue 13 (port 6 low) idles for 3,000 cycles under full load
+    // Queue 13 (port 6 low) idles under full load
+    // The bench's runs keep it to 3,000 cycles for time. The long run outside
+    // the bench sets +queue_idle_cycles=100000.
     high_percent[6] = 100;
     enable_block();
-    wait_cycles(3000);
+    wait_cycles(queue_idle_cycles);
     high_percent[6] = 50;
     wait_cycles(200);
     start_bytes = scoreboard.queue_bytes;
@@ -1478,6 +1481,7 @@ module ibuf_tb;
     $timeformat(-9, 0, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("queue_idle_cycles=%d", queue_idle_cycles));
     void'($urandom(seed));
     foreach (quantum_shadow[q]) quantum_shadow[q] = QUANTUM_RESET;
     for (int p = 0; p < NUM_PORTS; p++) begin
