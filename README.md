@@ -28,7 +28,7 @@ Open at the top (run `top-hold-1`, the latest sign-off):
 
 Open elsewhere:
 
-- The R6 scheduling run idles a queue for 3,000 cycles, not the 100,000 of the review case, to stay within the bench's time budget.
+- The bench's scheduling run idles queue 13 for 3,000 cycles, to stay within the bench's time budget. The review's case of 100,000 cycles runs outside CI as `make sched-long`, which passed on commit 944c7d5 (112,416 cycles, every share within its quantum). Its share check alone does not see a deficit without its cap: on a copy of the packer whose refill has no cap and whose three deficit assertions were removed, the long run passed, since the 13-bit deficit wraps and so bounds the error. With the assertions kept, that copy fails at 1.0 us on `a_deficit_cap`.
 - One mutant of the partition survives (an `empty` bit of a restart word in `ibuf_rx_in`, line 73), which changes no output: the bit is dropped when `eop` is clear and gated by the error flag otherwise. The tool did not prove it. The five survivors that the partition's sign-off of run `port-route-2` noted are caught by directed cases added to `test=tail` and `test=resets` (30 of 30 and 20 of 20 caught).
 - Cell counts are above the specification's estimates (below). The locked cell limits (44,000 and 38,000) are twice those estimates and stand as they are.
 - `make signoff` ran to its end from a clean checkout of commit 59e01c7 (run `make-signoff-1`, about 5 h 15 min, stopped once by hand and resumed). It gave the figures of runs `port-route-1` and `top-route-2` again, and exit status 1 for the open checks. It has not run on the flow of `top-route-3`.
@@ -62,6 +62,8 @@ The project needs the installed `signoff` command, which is its sign-off: only S
     make ci
 
 runs `signoff lock`, a Verilator lint of every RTL unit, the four-state reset check (`make reset-x`: Icarus Verilog, no slot, APB, chain or neighbor output unknown for 500 core cycles after reset; a copy of the packer without the reset of its last slot stage fails it), `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench,coverage` on the partition, the partition flow through placement with the floorplan check (`scripts/check_floorplan.py`), the scan flush of its four chains and `signoff run --early` on the placed partition, and `signoff run --early` on the synthesized top with views of the placed partition. CI calls it through `.ci/run`.
+
+`make sched-long` runs the review's case of an idle queue (queue 13 idle for 100,000 core cycles under full load, then every queue's share checked) on the RTL in Verilator, outside CI. It takes about a minute.
 
 `make port-final` builds the routed partition, its GDS, SPEF, netlist and views, and `signoff run signoff/ibuf_port.toml` signs it off. `make top-final` builds the top to GDS on those views, with its own hand-off views (`make top-views`: LEF, and Liberty for SS, TT and FF, each corner in a session of its own).
 
