@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it.
 R1 to R11 are the faults that the review showed, and R12 to R14 were found on the plan afterwards.
 The fixes are in the plan and, where they show at the ports or registers, in *Interface*.
 Runs named ``+test=NAME`` are runs of the top-level testbench, and the other checks are RTL assertions or sign-off runs.
-Every bench run and RTL assertion named below passes at commit 48f1a0c, on RTL and, for the partition, on its synthesized and routed netlists. The sign-off timing items of R2 and R10 have been run on the partition only, and flat timing of the hierarchy has not been run.
+Every bench run and RTL assertion named below passes on RTL in CI (commit 5bcf357) and on the synthesized and routed netlists of both levels in their sign-off runs (runs ``port-route-3`` and ``top-hold-1``). The sign-off timing items of R2 and R10 pass on the partition and the top (run ``top-hold-1``), where setup is met, and flat timing of the hierarchy meets setup and hold on that layout.
 
 .. list-table::
    :header-rows: 1

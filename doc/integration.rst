@@ -7,8 +7,7 @@ The MAC receive ports enter on the north and south edges, the slot bus and ``nbr
 Port behaviour and registers are specified in *Interface*, and floorplan, clocking and budgets in *Plan*.
 These notes list what the switch top must provide and what it receives.
 
-Nothing has been synthesized, placed or routed yet.
-Figures marked planned are estimates, and the measured figures follow from the first routed runs.
+Figures marked planned are estimates. The measured figures are those of run ``top-hold-1``, which is not signed off.
 
 Clocks
 ------
@@ -38,6 +37,7 @@ The mux is a plain multiplexer, so ``test_mode`` must only change while the cloc
 
 Port budgets count from the mean clock arrival at the block's registers.
 The switch top should therefore balance ``core_clk`` to that mean, which is planned at 550 ps after the pin (at most 600 ps), and each receive clock to its mean, planned at 300 ps (at most 350 ps).
+In run ``top-hold-1`` the core flops sit 442.2 to 526.3 ps after the pin at SS, and the receive registers 245.9 to 269.2 ps.
 The block's Liberty view gives the arcs against the pins, and the run records give the measured mean arrivals.
 
 Resets
@@ -65,7 +65,7 @@ Credit interface
 
 ``slot_credit`` returns one credit for each cycle in which it is high, at 550 ps of input delay.
 The count is loaded from ``CREDIT_INIT`` in the cycle after ``ENABLE`` is set, and credits returned while ``ENABLE`` is clear are ignored.
-``CREDIT_INIT`` must equal the number of slots that the downstream buffer can take, which is 16 for the planned buffer.
+``CREDIT_INIT`` must not exceed the number of slots that the downstream buffer can take, and is normally set to it (16 for the planned buffer).
 
 The block's own part of the loop is 7 cycles (5 from the decision to the slot bus, 2 from ``slot_credit`` back to the decision).
 If the downstream takes D cycles from receiving a slot to returning its credit, the block keeps one slot a cycle only while ``CREDIT_INIT`` is at least 7 + D.
@@ -151,7 +151,7 @@ Each is built from the repository by its Makefile.
 The views of run ``top-hold-1`` were written that way, but that layout is not signed off.
 The LEF blocks every layer from M1 to M9 over the whole die and gives the supplies as the M9 straps.
 
-The timing model ends each clock's tree at the first hardened cell, so ``rx0_clk`` to ``rx7_clk`` show only the 38 ps (SS) to the partitions' pins.
+The timing model ends each clock's tree at the first hardened cell, so ``rx0_clk`` to ``rx7_clk`` show only the 38 ps (SS, run ``top-hold-1``) to the partitions' pins.
 The partitions' own insertion is inside the arcs of the MAC inputs.
 In the views of run ``top-hold-1``, ``rx3_data[115]`` must be held 201 ps at SS (151 ps at TT, 123 ps at FF) after ``rx3_clk`` at the pin.
 A MAC that launches from the pin's clock must meet that, and one that launches from a clock balanced to the registers' mean arrival (their insertion is 245.9 to 269.2 ps at SS in that run) meets it with the 80 ps of the specification, as flat timing of the hierarchy shows.
@@ -166,8 +166,9 @@ routed databases                              ``ibuf_top`` and ``ibuf_port``
 partition abstract                            LEF and Liberty of ``ibuf_port`` per corner, for flat timing
                                               across the hierarchy
 hold-buffer area per level                    measured against 8% of cell area in a partition and 10% at
-                                              the top. The planning figures are about 100 um² at each
-                                              level, within budgets of 352 um² and 380 um²
+                                              the top. Measured, 0.00% in the partition (2 cells, run
+                                              ``port-route-3``) and 2.05% at the top (1,723 cells, run
+                                              ``top-hold-1``)
 clock latencies                               measured mean arrival at ``core_clk``, each ``rxN_clk`` and
                                               ``pclk``
 scan chains                                   length and inversion parity of the 37 chains
@@ -184,4 +185,4 @@ The switch's bump map must provide bumps on that grid, or the grid must be check
 The static drop limit is 2% of the supply from the bumps to any cell, split as 1.5% for the top and 0.5% for a partition.
 Drop in the package and in the switch's own bump connection is outside this budget.
 The SRAMs are taken at 3 mW each, 48 mW for all sixteen.
-The logic's power comes from the sustained workload run, which sign-off simulates on the final netlist. It gave 143.75 mW for the whole block on the routed top of run ``top-route-2``, with each partition at the 3.156 mW of its own run.
+The logic's power comes from the sustained workload run, which sign-off simulates on the final netlist. It gave 144.9 mW for the whole block on the routed top of run ``top-hold-1``.

@@ -9,8 +9,8 @@ It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as eight hardened copies of 
 The behaviour seen at the ports and registers is specified in *Interface*, and these notes do not repeat it.
 They fix the structure, floorplan, clocking and power grid, and derive the main sizes and margins.
 
-Nothing has been synthesized, simulated or placed yet.
-Every cell area, delay and power figure in these notes is a planning estimate, and it stays the estimate used until the first synthesis or layout gives a measured figure.
+Cell area, delay and power figures marked as estimates are planning figures.
+Measured figures stand beside them, each with the run that made it. The latest layouts are those of runs ``port-route-3`` and ``top-hold-1``.
 
 Levels and units
 ----------------
@@ -117,9 +117,7 @@ width                                        2 x 61.56 = 123.12 um (2,280 sites)
 outline                                      123.12 x 61.56 um, 7,579 um², 58.1% utilization
 ===========================================  ==================================================
 
-This is the estimate used until the first synthesis, which sets the outline from the synthesized area.
-
-The first synthesis replaced the estimate (run ``port-route-1``, ``DESC_DEPTH`` 16).
+The first synthesis replaced this estimate (run ``port-route-1``, ``DESC_DEPTH`` 16).
 The scan netlist has 3,513 um² of cells at the floorplan, far less than the planned 4,400 um², because the mean cell is smaller than assumed.
 The floorplan is sized at 56%, so that taps, port buffers and the ``scan_en`` tree bring placement to 58%.
 
@@ -185,7 +183,7 @@ The per-port copies of the configuration bus are placed next to each partition's
 The two pass-through register stages sit near one third and two thirds of the width.
 
 The band's logic is routing-bound, not area-bound.
-The top's 3,800 um² of estimated cells fill about 8% of the band area outside the SRAMs.
+The top's 3,800 um² of estimated cells fill about 8% of the band area outside the SRAMs, and the 6,122 um² of run ``top-hold-1`` about 13%.
 Over the partitions the top has only M7, so every horizontal top route uses the band.
 Over the SRAM row M5 and M6 are free apart from the M5 power straps.
 
@@ -261,6 +259,10 @@ The early branch and the gated trees are built in a second session. Delay chains
 Inner levels use BUFx16f every 60 um, and each SRAM clock pin has its own buffer on the early branch.
 At the clock tree the whole hierarchy's core insertion is 438 to 515 ps at SS with 77 ps of skew.
 
+Later runs feed the SRAM pairs from tap buffers in the bank gaps (run ``top-groute-4``), and the slew stage drives the far end of the early branch's western half from a repeater (run ``top-hold-1``).
+On the finished layout of run ``top-hold-1`` the hierarchy's core insertion is 442.2 to 526.3 ps at SS with 84.1 ps of skew, and the SRAM clock pins run 69.0 to 172.7 ps ahead of the flops' mean at SS.
+The SRAMs behind tap 4 (69.0 ps) run less far ahead than the planned 80 ps, and delay buffers of the hold stage carry their input hold.
+
 Port budgets count from the mean clock arrival at the level's registers, so insertion delay does not consume them.
 The registers on port paths must therefore sit within 5% of the period (50 ps for the core) of that mean.
 The MAC input registers are kept within 30 ps of the receive mean, because the 80 ps minimum input delay is their hold margin.
@@ -298,7 +300,7 @@ top        3,800 um²              10%    380 um²         6,500
 
 We plan about one delay cell for every four scan flops for shift-mode hold within a tree, which is about 100 um² at each level.
 Boundary hold buffers sit in the top, because the top guarantees 50 ps from its flop to a partition input pin at the fast corner.
-The figures per level follow from the first routed runs.
+Measured, the partition of run ``port-route-3`` has 2 hold buffers (0.00% of its cell area) and the top of run ``top-hold-1`` has 1,723 (2.05%).
 
 Clock gates and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,11 +485,11 @@ bumps      one VDD and one VSS bump every 50 um on each axis, the two arrays 25 
 The first grid (1.6 um mesh straps at a 10 um pitch, M5 stacked straight to M8 in the band, one source point a bump) dropped 2.37% on VDD and 3.18% on VSS in sign-off (run top-route-2).
 Most of the loss was in the M8 and M9 mesh and at the single feed point of each bump.
 The stacks from M5 to M8 also left M6 pads taller than the deck's 0.64 um and V6 cuts closer than 45 nm.
-An analysis of the same routed layout with the present grid and bump model gave 1.21% on VSS, where the worst point lies in the fenced pass-through stage under the SRAM row.
+An analysis of the same routed layout with the present grid and bump model (run ``top-route-3``) gave 1.21% on VSS, where the worst point lies in the fenced pass-through stage under the SRAM row.
 
 Open points
 -----------
 
 - The ``wrq_high`` mark leaves about one word of margin in the elastic buffer. The long-frame run must show the receive error counter at zero.
 - Depth 48 needs a larger die. Depths up to about 39 fit the present die at the planning density.
-- The partition outline, the hold-buffer areas, the insertion delays and the IR drop are planning figures until the first synthesis and layout.
+- The SRAMs behind tap 4 run 69.0 ps ahead of the flops' mean at SS (run ``top-hold-1``), less than the planned 80 ps.

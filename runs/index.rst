@@ -65,6 +65,6 @@ The scan flush was seen to fail on netlist copies with one scan input cut, one f
 Flat timing's annotation check was seen to fail on a copy of the top's slow SPEF with one loaded net removed (run ``top-route-2``).
 The long scheduling run (``make sched-long``) was seen to fail on a copy of the packer whose refill has no cap, on ``a_deficit_cap`` at 1.0 us. With the three deficit assertions also removed, that copy passed it, so its share check alone does not see a missing cap.
 
-The RTL is frozen at commit ea29538. The partition was signed off on it (layout of ``port-route-3``), and the tops of ``top-route-6`` and ``top-route-7`` ran through sign-off on it.
+The RTL is frozen at commit ea29538. The partition was signed off on it (layout of ``port-route-3``), and the tops of runs ``top-route-6`` to ``top-hold-1`` ran through sign-off on it.
 It follows the first freeze at commit b6eb367 by three changes to simulation checks only (commits 43e171b, 8c19d32 and ea29538), each for a failing gate-level run of the top.
 The partition's layout was built from the netlist of commit 8c19d32, since ea29538 changes that netlist's cell names and not its logic.

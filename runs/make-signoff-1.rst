@@ -3,7 +3,7 @@ make signoff from a clean checkout
 
 Run ``make-signoff-1``: ``make signoff`` in a fresh clone of commit 59e01c7 with an empty build folder, eight threads for the flows and ``-j 8`` for sign-off.
 
-The first attempt was stopped by hand after 155 minutes, in the top's detailed route, by a command that was meant for another run.
+The first attempt ended after 155 minutes, in the top's detailed route, on a stop command that was meant for another run.
 ``make signoff`` was then started again in the same clone, and it went on from the top's global-route database, since every stage reruns only when the digest of its inputs changes.
 The second part took 161 minutes, so the whole run took about 5 hours 15 minutes of wall time on a machine shared with other runs.
 
