@@ -92,6 +92,15 @@ Cell area                       6,116 um2       6,122 um2
 The worst shift hold is at ``nbr_in[280]`` at SS and at ``pwdata[20]`` at FF, inputs whose budgets count from the mean arrival of every scan_clk register.
 Mutants 6 and 32 stand as survivors in the mutants check, which passes, as in ``top-slew-3``.
 
+Mutant 32 (``ibuf_writer`` line 127, ``push_fire`` stuck at 0) survives because its equivalence proof ended without a result, here and in CI on commit 40f4a63, where earlier CI runs of the same RTL had given it the verdict equivalent.
+By reasoning, not by a proof that ended, no test can tell it apart.
+The mutant stalls a frame's good last word only in the cycle when the previous frame's descriptor is pushed.
+That descriptor waits for the acknowledgements of both banks, and a frame's word waits until its bank is no longer pending.
+By the time the next frame's second word is taken both banks have cleared, and the push follows within one cycle.
+That frame's last good word comes at least two words later, because a frame of three words or fewer is a runt.
+No test was added for it.
+Mutant 6 (``ibuf_rx_in`` line 73, an ``empty`` bit of a restart word) changes no output either: the bit is dropped when ``eop`` is clear and gated by the error flag otherwise.
+
 Own checks
 ----------
 
