@@ -56,3 +56,19 @@ set rx_reset_first [get_cells -hierarchical *u_rx_reset_sync*stage1*]
 # synchronizer, without a hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rx_rst_n] -to $rx_reset_first
 set_false_path -hold -from [get_ports rx_rst_n] -to $rx_reset_first
+
+# FUNCTIONAL CROSSINGS
+set crossing_first_data [get_pins -hierarchical {*u_elastic*u_write_pointer_sync*stage1*/D
+                                                  *u_elastic*u_rx_request_sync*stage1*/D
+                                                  *u_elastic*u_rx_clear_sync*stage1*/D
+                                                  *u_elastic*u_rx_flushed_sync*stage1*/D
+                                                  *u_elastic*u_read_pointer_sync*stage1*/D
+                                                  *u_elastic*u_core_clear_sync*stage1*/D
+                                                  *u_elastic*u_core_flushed_sync*stage1*/D}]
+
+# scan_en holds SE at 1 on every scan flop in this mode, so each flop captures its scan
+# input and never D. The cell's hold checks on D apply only while SE is 0 (their Liberty
+# when conditions), which the timer does not evaluate, so it still checks D from the
+# other tree. The first stages of the elastic buffer's crossings therefore drop the hold
+# check on D, as in functional mode. Their scan inputs keep theirs.
+set_false_path -hold -to $crossing_first_data

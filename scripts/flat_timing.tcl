@@ -67,8 +67,13 @@ if {[catch {
     set rx_side_first [get_cells -hierarchical {*u_elastic*u_read_pointer_sync*stage1*
       *u_elastic*u_core_clear_sync*stage1* *u_elastic*u_core_flushed_sync*stage1*}]
     set buffer_rows [get_cells -hierarchical *u_elastic*g_row*word*]
+    set crossing_first_data [get_pins -hierarchical {*u_elastic*u_write_pointer_sync*stage1*/D
+      *u_elastic*u_rx_request_sync*stage1*/D *u_elastic*u_rx_clear_sync*stage1*/D
+      *u_elastic*u_rx_flushed_sync*stage1*/D *u_elastic*u_read_pointer_sync*stage1*/D
+      *u_elastic*u_core_clear_sync*stage1*/D *u_elastic*u_core_flushed_sync*stage1*/D}]
     current_instance
-    foreach {name cells} [list reset $rx_reset_first core $core_side_first receive $rx_side_first rows $buffer_rows] {
+    foreach {name cells} [list reset $rx_reset_first core $core_side_first receive $rx_side_first rows $buffer_rows \
+                            crossing $crossing_first_data] {
       if {[llength $cells] == 0} {
         error "u_port$index: no $name cells for the partition's exceptions"
       }
@@ -82,6 +87,8 @@ if {[catch {
       set_false_path -hold -from [get_clocks core_clk] -to $rx_side_first
       set_max_delay 1000 -ignore_clock_latency -from $buffer_rows -to [get_clocks core_clk]
       set_false_path -hold -from $buffer_rows -to [get_clocks core_clk]
+    } else {
+      set_false_path -hold -to $crossing_first_data
     }
   }
   set_propagated_clock [all_clocks]

@@ -50,5 +50,33 @@ foreach round {1 2} {
   }
 }
 
+# SLEW SWAP
+# The driver of a net over the slew limit takes its SLVT flavour, which keeps
+# its footprint and its wires. A net that stays over the limit is left to the
+# sign-off's slew check.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_drivers {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set inst [get_cells -quiet -of_objects $driver]
+  if {$inst eq "" || [get_full_name $inst] in $slew_drivers} {
+    continue
+  }
+  lappend slew_drivers [get_full_name $inst]
+  set cell [get_property $inst ref_name]
+  if {[regexp {^(.*_ASAP7_75t)_L$} $cell -> base]} {
+    replace_cell $inst [lindex [get_lib_cells */${base}_SL] 0]
+    utl::info FLW 962 "[get_full_name $inst] to ${base}_SL for the slew at $name"
+  } else {
+    utl::warn FLW 963 "[get_full_name $inst] ($cell) drives $name over the slew limit and has no SLVT swap"
+  }
+}
+
 report_stage eco
 save_stage eco
