@@ -10,7 +10,7 @@ The behaviour seen at the ports and registers is specified in *Interface*, and t
 They fix the structure, floorplan, clocking and power grid, and derive the main sizes and margins.
 
 Cell area, delay and power figures marked as estimates are planning figures.
-Measured figures stand beside them, each with the run that made it. The latest layouts are those of runs ``port-route-3`` and ``top-hold-1``.
+Measured figures stand beside them, each with the run that made it. The latest layouts are the partition of run ``make-signoff-2`` and the top of run ``top-hold-1``.
 
 Levels and units
 ----------------

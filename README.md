@@ -4,36 +4,36 @@ Hammamet-IBUF is the ingress buffer of one quarter of a 32-port 50GbE aggregatio
 
 ![Routed ibuf_top, run top-hold-1](doc/ibuf_top_layout.png)
 
-The routed top `ibuf_top` (501.62 x 260 um, run `top-hold-1`), with the partitions at the north and south edges and the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden. The partition's picture (113.4 x 56.7 um, run `port-route-3`) is `doc/ibuf_port_layout.png`.
+The routed top `ibuf_top` (501.62 x 260 um, run `top-hold-1`), with the partitions at the north and south edges and the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden. The partition's picture (113.4 x 56.7 um, run `make-signoff-2`) is `doc/ibuf_port_layout.png`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS | setup +9.3 ps, hold +9.5 ps, both modes, every corner (sign-off) | port-route-3 |
+| Core clock, partition | 1.0 GHz at SS | setup +10.0 ps, hold +9.0 ps (func) and +8.7 ps (shift) at FF (sign-off) | make-signoff-2 |
 | Core clock, top, setup | 1.0 GHz at SS | +11.8 ps at SS (sign-off) | top-hold-1 |
 | Hold, top, shift mode | met at SS, TT, FF | +4.6, +6.5 and +1.5 ps (sign-off) | top-hold-1 |
 | Hold, top, functional | met at SS, TT, FF | pending row of the MAC inputs (-140.2 ps at SS in sign-off); +8.5 ps at SS and +0.5 ps at FF in flat timing | top-hold-1 |
-| Cells, partition | 22,000 | 22,234 at synthesis (`DESC_DEPTH` 16) | port-route-3 |
+| Cells, partition | 22,000 | 22,235 at synthesis (`DESC_DEPTH` 16) | make-signoff-2 |
 | Cells, top | 19,000 | 29,536 at synthesis, 40,554 routed | top-hold-1 |
 | Segment fill, sustained workload | at least 90% | 99.94% | top-hold-1 (bench) |
-| Partition utilization | 58%, 2:1 | 58.1%, 2.000:1 | port-route-3 |
+| Partition utilization | 58%, 2:1 | 58.1%, 2.000:1 | make-signoff-2 |
 | Core insertion and skew | 600 ps, 100 ps | 442.2 to 526.3 ps, skew 84.1 ps at SS and 79.3 ps at FF (flat, 19,391 core flops) | top-hold-1 |
 | Receive insertion and skew | 350 ps, 80 ps | 245.9 to 269.2 ps, skew 22.7 ps at SS (flat) | top-hold-1 |
 | Top channels | at most 12 um | 11.98 um | top-hold-1 |
-| SLVT share | at most 25% of cells | 0.8% partition, 0.8% top | port-route-3, top-hold-1 |
-| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.20% partition, 1.45% VDD and 1.30% VSS top, 1.65% and 1.49% added | port-route-3, top-hold-1 |
-| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (2 cells), 2.05% top (1,723 cells) | port-route-3, top-hold-1 |
+| SLVT share | at most 25% of cells | 0.1% partition, 0.8% top | make-signoff-2, top-hold-1 |
+| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.22% partition, 1.45% VDD and 1.30% VSS top, 1.65% and 1.49% added to the 0.20% of `port-route-3` | make-signoff-2, top-hold-1 |
+| Hold-buffer area | under 8% partition, 10% top | 0.01% partition (5 cells), 2.05% top (1,723 cells) | make-signoff-2, top-hold-1 |
 
 The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate. *Runs* (`runs/index.rst`) lists every run.
 
 ## Status
 
-The partition `ibuf_port` is signed off. `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (26 checks, signoff 1.6d) on the RTL of commit ea29538 and the routed layout of run `port-route-3`, which was built from the RTL of commit 8c19d32. Commit ea29538 changes only simulation checks, and the sign-off's equivalence check found the layout's netlist equal to it.
+The partition `ibuf_port` is signed off. `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (25 checks, signoff 1.6d) on the files of commit bd7d133 and the layout that run `make-signoff-2` rebuilt from the frozen RTL in a clean checkout. The first sign-off of that layout failed on one net over the slew limit and on shift-mode hold at five crossing flops, and commit f525e60 fixed both (see *Runs*). The top runs up to `top-hold-1` were built on the earlier partition layout of run `port-route-3`.
 
 The top `ibuf_top` is not signed off. Its latest sign-off, of run `top-hold-1`, gave SIGNOFF OPEN with 28 checks passed (signoff 1.6d). Only the slack check is open, on the pending row for the functional hold of the MAC inputs, which is a fault of the command (below).
 
-`make signoff` ran to its end from a clean checkout once, on the flow of commit 59e01c7 (run `make-signoff-1`). Run `make-signoff-2`, on the present flow, is under way in a clean checkout and has not ended, so no figure of it is given here.
+`make signoff` ran to its end from a clean checkout once, on the flow of commit 59e01c7 (run `make-signoff-1`). Run `make-signoff-2`, on the present flow, has rebuilt and signed off the partition and is building the top. It has not ended, so no top figure of it is given here.
 
 The RTL is frozen at commit ea29538. It was first frozen at commit b6eb367, and three changes to simulation checks followed, each for a failing gate-level run of the top (commits 43e171b, 8c19d32 and ea29538, see *Runs*). A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
 
