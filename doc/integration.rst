@@ -141,7 +141,23 @@ Shift mode needs the following from the test controller:
 - ``scan_in`` driven with 4.0 ns of maximum and 1.0 ns of minimum input delay, and ``scan_out`` sampled with 4.0 ns of output delay and a minimum of 0, all from the mean ``scan_clk`` arrival.
 
 Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a constrained mode of the block.
-Chain lengths and the inversion parity of each chain come with the netlist once the chains are stitched. The planned lengths are in *Plan*, section Scan.
+The chains are stitched by location on the placed layout.
+Their lengths follow from the flops on each tree. The figures below come from the scan flush of run ``top-hold-1``, and the partition's rebuilt layout of run ``make-signoff-2`` has the same four chains.
+Parity 1 means that a bit leaves at ``scan_out`` inverted, since every SDFH flop shifts through its QN output.
+
+================  ====================  =======  ======
+Chain             Tree                  Flops    Parity
+================  ====================  =======  ======
+4p                port p receive        2,229    1
+4p + 1            port p receive        2,228    0
+4p + 2            port p core           795      1
+4p + 3            port p core           794      0
+32, 33, 34        top core              1,670    0
+35                top core              1,669    1
+36                APB                   89       1
+================  ====================  =======  ======
+
+The longest chain shifts in about 22.3 us at 100 MHz.
 
 Hand-off items
 --------------
@@ -171,7 +187,7 @@ hold-buffer area per level                    measured against 8% of cell area i
                                               ``top-hold-1``)
 clock latencies                               measured mean arrival at ``core_clk``, each ``rxN_clk`` and
                                               ``pclk``
-scan chains                                   length and inversion parity of the 37 chains
+scan chains                                   length and inversion parity of the 37 chains (above)
 ============================================  ==============================================================
 
 Power
