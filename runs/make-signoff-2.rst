@@ -50,5 +50,37 @@ The partition's target scripts (``make targets-port``) and the scan flush of its
 Top
 ---
 
-The top's flow went on from its global route stage on the partition's views of this layout.
-The run had not ended when this record was written, so no top figure is given yet.
+The top's flow went on from its global route stage on the partition's views of this layout, since its stages up to the clock tree had run on the same views before the partition fix.
+The stages' own reports (flow timing with the partitions' views, SS and FF, and the flow's clock report, which reads the partitions' insertion from their views and so gives more skew than flat timing does) compare with those of the top of run ``top-hold-1`` as follows:
+
+=================  ==============================  ==============================
+Stage              ``top-hold-1``                  ``make-signoff-2``
+=================  ==============================  ==============================
+global route       setup +11.6, hold +10.0 (FF),   setup +9.7, hold +6.6 (FF),
+                   skew 86.0                       skew 94.8
+routed             setup -19.6, hold -11.2 (FF)    setup -32.4 (TNS -120.2),
+                                                   hold -14.0 (FF)
+threshold swaps    setup +12.4, hold +1.9 (FF),    setup +5.7, hold -15.3 (FF),
+                   skew 108.2                      skew 120.2
+slew stage         setup +16.2, hold -6.5 (FF),    setup +4.2, hold -3.8 (SS) and
+                   skew 108.4                      -15.2 (FF), skew 101.2
+hold stage         setup +15.0, hold +6.3 (FF)     setup +8.6, hold +9.0 (SS) and
+                                                   +6.3 (FF), skew 101.5
+=================  ==============================  ==============================
+
+Figures are in ps, at SS unless marked.
+The repair stage routed the whole top again (0 violations after its passes), and the slew stage put 27 repeaters on 13 signal nets and one on a net of the early clock branch that was over the limit.
+The hold misses before the hold stage are ``nbr_in`` inputs into the pass-through's first stage, ``u_port4``'s outputs into the packer's head rows and one SRAM read data bit into the crossbar, the endpoints that the hold stage is there for.
+
+The hold stage gave 90 delay buffers to the 83 endpoints under its 8 ps margin, routed them and their neighbours' nets again with no violation left, and left the flow's hold at +6.3 ps at FF.
+The final layout has 40,695 cells, 403 of them SLVT (1.0%), and the GDS, SPEF, netlist and the top's hand-off views were written.
+
+In ``make signoff`` the partition's sign-off, run beside the top's flow, gave SIGNOFF PASS with 26 checks, the record check included.
+The clone had no locked copy of the limits beside it, so the lock check was not applicable there. CI compares the limits files with their locked copy on every landing.
+
+Not done
+--------
+
+- The top's sign-off and the project's checks had started, beside each other, when this record was written, and no result of them is given.
+  ``make signoff`` in the same clone takes them up again, and every stage of both flows is up to date there.
+- The figures above are the flow's own. The top's sign-off of record is still that of run ``top-hold-1``, on the partition layout of ``port-route-3``.

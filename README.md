@@ -33,7 +33,7 @@ The partition `ibuf_port` is signed off. `signoff run signoff/ibuf_port.toml` ga
 
 The top `ibuf_top` is not signed off. Its latest sign-off, of run `top-hold-1`, gave SIGNOFF OPEN with 28 checks passed (signoff 1.6d). Only the slack check is open, on the pending row for the functional hold of the MAC inputs, which is a fault of the command (below).
 
-`make signoff` ran to its end from a clean checkout once, on the flow of commit 59e01c7 (run `make-signoff-1`). Run `make-signoff-2`, on the present flow, has rebuilt and signed off the partition and is building the top. It has not ended, so no top figure of it is given here.
+`make signoff` ran to its end from a clean checkout once, on the flow of commit 59e01c7 (run `make-signoff-1`). Run `make-signoff-2`, on the present flow, rebuilt both levels from a clean checkout to GDS. Its partition is the one signed off above, and its top reached the final layout with setup +8.6 ps at SS and hold +6.3 ps at FF in the flow's own timing. The top's sign-off and the project's checks had not ended when this README was written, so the top figures above are still those of run `top-hold-1`.
 
 The RTL is frozen at commit ea29538. It was first frozen at commit b6eb367, and three changes to simulation checks followed, each for a failing gate-level run of the top (commits 43e171b, 8c19d32 and ea29538, see *Runs*). A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
 
