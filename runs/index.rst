@@ -60,7 +60,7 @@ make-signoff-2 top   bd7d133     final        +8.6 (flow)        0         +6.3 
 - ``top-slew-3``: the slew repair stage without the clock move (``make top-slew top-final``), then sign-off (SIGNOFF OPEN, 27 checks passed; left open: the tool row and one clock pin over the slew limit), see *Slew repair stage on the routed top*. † The tool row.
 - ``top-cts-3``: a trial of the tree stage that moves the early branch's upper buffers to the centre of their loads, judged at global route and not committed, see *Early branch roots moved to their loads' centre, judged at global route*. ``early_tap_0`` met the slew limit there, but core skew at SS rose to 107.6 ps with ``u_port4``'s clock pin early.
 - ``top-hold-1``: the slew stage with a repeater at the far end of the early branch's western half and the new hold stage (``make top-slew top-hold top-final``), then sign-off twice: the first run failed only on the stale pending row for the slew limit, which it asked to remove, and the second, with the row removed, gave SIGNOFF OPEN, 28 checks passed, with only the tool row open; see *Clock repeater and hold repair stage on the routed top*. † The tool row.
-- ``make-signoff-2``: ``make signoff`` from a clean checkout on the present flow. The partition, rebuilt from the frozen RTL, failed its first sign-off on one net over the slew limit and on shift-mode hold at five crossing flops, passed after the fix of commit f525e60 (SIGNOFF PASS, 25 checks), and the top reached its final layout (flow figures in the second row) but its sign-off had not ended when these rows were written, see *make signoff on the present flow, from a clean checkout*.
+- ``make-signoff-2``: ``make signoff`` from a clean checkout on the present flow. The partition, rebuilt from the frozen RTL, failed its first sign-off on one net over the slew limit and on shift-mode hold at five crossing flops, passed after the fix of commit f525e60 (SIGNOFF PASS, 25 checks), and the top reached its final layout (flow figures in the second row) but its sign-off had not ended when these rows were written, and flat timing failed on hold (-1.7 ps at FF, -13.9 ps in shift mode at SS), see *make signoff on the present flow, from a clean checkout*.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.

@@ -78,6 +78,21 @@ The final layout has 40,695 cells, 403 of them SLVT (1.0%), and the GDS, SPEF, n
 In ``make signoff`` the partition's sign-off, run beside the top's flow, gave SIGNOFF PASS with 26 checks, the record check included.
 The clone had no locked copy of the limits beside it, so the lock check was not applicable there. CI compares the limits files with their locked copy on every landing.
 
+The project's checks that ended before this record was written: the four-state reset check, the scan flush of the partition's final netlist and of the whole hierarchy (37 chains, the same lengths and parities as in ``top-hold-1``) pass.
+Flat timing of the hierarchy fails on hold::
+
+    FAIL flat hold func fast: worst slack -1.7 ps
+         u_port6/g_queue[0].u_queue/head_len[2] to u_packer/head_length[1][46]
+    FAIL flat hold shift slow: worst slack -13.9 ps
+         rx6_data[118] to u_port6/u_rx_in/data_q[118]
+    FAIL flat hold shift typical: worst slack -7.4 ps
+
+Setup passes in both modes at every corner (+8.0 ps at SS), and so do functional hold at SS (+9.0 ps) and TT (+6.6 ps) and shift hold at FF (+2.0 ps).
+The functional misses are the boundary paths that were thinnest in ``top-hold-1`` (+0.5 ps at FF there): partition outputs into the packer's head registers, and one configuration copy into ``u_port7``.
+The top's hold stage times them against the partition's view, which is a few picoseconds kinder than the flat netlist.
+The shift misses are ``u_port6``'s MAC inputs, whose 80 ps minimum delay counts from the mean ``scan_clk`` arrival of every register, in this top later than those receive registers.
+Neither was looked into further in this session.
+
 Not done
 --------
 

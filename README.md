@@ -33,13 +33,14 @@ The partition `ibuf_port` is signed off. `signoff run signoff/ibuf_port.toml` ga
 
 The top `ibuf_top` is not signed off. Its latest sign-off, of run `top-hold-1`, gave SIGNOFF OPEN with 28 checks passed (signoff 1.6d). Only the slack check is open, on the pending row for the functional hold of the MAC inputs, which is a fault of the command (below).
 
-`make signoff` ran to its end from a clean checkout once, on the flow of commit 59e01c7 (run `make-signoff-1`). Run `make-signoff-2`, on the present flow, rebuilt both levels from a clean checkout to GDS. Its partition is the one signed off above, and its top reached the final layout with setup +8.6 ps at SS and hold +6.3 ps at FF in the flow's own timing. The top's sign-off and the project's checks had not ended when this README was written, so the top figures above are still those of run `top-hold-1`.
+`make signoff` ran to its end from a clean checkout once, on the flow of commit 59e01c7 (run `make-signoff-1`). Run `make-signoff-2`, on the present flow, rebuilt both levels from a clean checkout to GDS. Its partition is the one signed off above, and its top reached the final layout with setup +8.6 ps at SS and hold +6.3 ps at FF in the flow's own timing. Its flat timing of the hierarchy fails on hold (-1.7 ps at FF on partition outputs into the packer's head registers, -13.9 ps in shift mode at SS on `u_port6`'s MAC inputs), and its reset check and scan flushes pass. The top's sign-off had not ended when this README was written, so the top figures above are still those of run `top-hold-1`.
 
 The RTL is frozen at commit ea29538. It was first frozen at commit b6eb367, and three changes to simulation checks followed, each for a failing gate-level run of the top (commits 43e171b, 8c19d32 and ea29538, see *Runs*). A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
 
 ## Open items
 
 - Functional hold at the MAC inputs of the top (`signoff/pending`, reason 'tool:'). The 80 ps minimum input delay counts from the mean clock arrival at the receive registers, which sit about 240 ps down the partitions' trees. The command's `at_mean_arrival` leaves hardened blocks out, so at the top, which holds no receive register, the budget counts from the die pin instead (-140.2 ps at SS, tried again with signoff 1.6d in each run). Flat timing of the hierarchy, which sees those registers, meets the hold. The top flow leaves these inputs out of hold repair (a flow-only exception in `flow/ibuf_top/stage.tcl`), and the sign-off constraints keep the check.
+- Flat hold of the hierarchy on the top of run `make-signoff-2`: -1.7 ps at FF (partition outputs into the packer's head registers, which the hold stage times against the partition's view) and -13.9 ps in shift mode at SS (`u_port6`'s MAC inputs against the mean `scan_clk` arrival). Not yet repaired, and that top's sign-off has not ended.
 - Thin margins at the top: 1.45% of static drop on VDD against 1.5%, shift-mode hold at FF of +1.5 ps (`pwdata[20]`), flat hold at FF of +0.5 ps (partition outputs into the packer's head registers), and the SRAMs behind tap 4 only 69.0 ps ahead of the flops' mean at SS, against the plan's 80 ps. The hold stage's delay buffers carry those SRAMs' input hold.
 - Mutants 32 (`ibuf_writer`) and 6 (`ibuf_rx_in`) survive in the top's mutants check, which passes. Their proofs ended without a result. The record of run `top-hold-1` gives the reasoning why neither changes an output, and no test was added.
 - The bench idles queue 13 for 3,000 cycles in its scheduling run, to stay within its time budget. The review's case of 100,000 cycles is `make sched-long` (outside CI), which passed on commit 944c7d5. Its share check alone does not see a deficit without its cap, because the 13-bit deficit wraps and bounds the error. The packer's deficit assertions catch it.
