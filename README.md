@@ -29,7 +29,7 @@ The fakeram_256x128 macro has a typical view only, so every top figure that invo
 
 ## Status
 
-The partition `ibuf_port` is signed off. `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (25 checks, signoff 1.6d) on the files of commit bd7d133 and the layout that run `make-signoff-2` rebuilt from the frozen RTL in a clean checkout. The first sign-off of that layout failed on one net over the slew limit and on shift-mode hold at five crossing flops, and commit f525e60 fixed both (see *Runs*). The top runs up to `top-hold-1` were built on the earlier partition layout of run `port-route-3`.
+The partition `ibuf_port` is signed off. `signoff run signoff/ibuf_port.toml` gave SIGNOFF PASS (signoff 1.6d, 26 checks inside `make signoff`, 25 in the recording run before it) on the files of commit bd7d133 and the layout that run `make-signoff-2` rebuilt from the frozen RTL in a clean checkout. The first sign-off of that layout failed on one net over the slew limit and on shift-mode hold at five crossing flops, and commit f525e60 fixed both (see *Runs*). The top runs up to `top-hold-1` were built on the earlier partition layout of run `port-route-3`.
 
 The top `ibuf_top` is not signed off. Its latest sign-off, of run `top-hold-1`, gave SIGNOFF OPEN with 28 checks passed (signoff 1.6d). Only the slack check is open, on the pending row for the functional hold of the MAC inputs, which is a fault of the command (below).
 
