@@ -48,8 +48,8 @@ lint: $(LINT_DIR)/icg_stand_in.sv
 # runs even after an earlier one fails, and the target fails at the end if any
 # did. The two commands that run side by side write their output to logs,
 # which are shown when they end.
-SIGNOFF_THREADS := 8
-SIGNOFF_SIDE_THREADS := 6
+SIGNOFF_THREADS := 12
+SIGNOFF_SIDE_THREADS := 3
 
 .PHONY: signoff scan-flush-port-final
 

@@ -78,11 +78,10 @@ set_false_path -hold -from [get_ports rx_rst_n] -to $rx_reset_first
 # ELASTIC BUFFER CROSSINGS
 set core_side_first [get_cells -hierarchical {*u_elastic*u_write_pointer_sync*stage1*
                                                *u_elastic*u_rx_request_sync*stage1*
-                                               *u_elastic*u_rx_clear_sync*stage1*
                                                *u_elastic*u_rx_flushed_sync*stage1*}]
 set rx_side_first [get_cells -hierarchical {*u_elastic*u_read_pointer_sync*stage1*
                                              *u_elastic*u_core_clear_sync*stage1*
-                                             *u_elastic*u_core_flushed_sync*stage1*}]
+                                             *u_elastic*u_flush_request_sync*stage1*}]
 set buffer_rows [get_cells -hierarchical *u_elastic*g_row*word*]
 
 # The Gray write pointer and the reset handshake bits enter the core clock through

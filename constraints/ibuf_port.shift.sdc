@@ -60,11 +60,10 @@ set_false_path -hold -from [get_ports rx_rst_n] -to $rx_reset_first
 # FUNCTIONAL CROSSINGS
 set crossing_first_data [get_pins -hierarchical {*u_elastic*u_write_pointer_sync*stage1*/D
                                                   *u_elastic*u_rx_request_sync*stage1*/D
-                                                  *u_elastic*u_rx_clear_sync*stage1*/D
                                                   *u_elastic*u_rx_flushed_sync*stage1*/D
                                                   *u_elastic*u_read_pointer_sync*stage1*/D
                                                   *u_elastic*u_core_clear_sync*stage1*/D
-                                                  *u_elastic*u_core_flushed_sync*stage1*/D}]
+                                                  *u_elastic*u_flush_request_sync*stage1*/D}]
 
 # scan_en holds SE at 1 on every scan flop in this mode, so each flop captures its scan
 # input and never D. The cell's hold checks on D apply only while SE is 0 (their Liberty

@@ -128,8 +128,8 @@ set apb_side_first [get_cells -hierarchical {*u_apb*u_acknowledge_sync*stage1* *
 set apb_held [get_cells -hierarchical {*u_apb*held_write* *u_apb*held_addr* *u_apb*held_wdata*}]
 set core_held [get_cells -hierarchical *u_apb*held_rdata*]
 
-# The request enters the core clock, and the acknowledge and the core's reset state
-# enter pclk, through two-flop synchronizers. One core period bounds each, and the
+# The request enters the core clock, and the acknowledge and the core side's open
+# state enter pclk, through two-flop synchronizers. One core period bounds each, and the
 # hold check is dropped.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to $core_side_first
 set_false_path -hold -from [get_clocks pclk] -to $core_side_first

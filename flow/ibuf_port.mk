@@ -6,7 +6,7 @@ PORT_BUILD := build/ibuf_port
 PORT_ORFS := $(PORT_BUILD)/orfs
 PORT_VIEWS := $(PORT_BUILD)/views
 PORT_CONFIG := flow/ibuf_port/config.mk
-PORT_THREADS := 8
+PORT_THREADS := 12
 PORT_SIGN := flow/scripts/signature.sh
 PORT_SCRIPTS := flow/scripts/setup.tcl flow/scripts/pins.tcl
 

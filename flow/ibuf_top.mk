@@ -1,6 +1,6 @@
 TOP_BUILD := build/ibuf_top
 TOP_FLOW := flow/ibuf_top
-TOP_THREADS := 8
+TOP_THREADS := 12
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_RTL := rtl/ibuf_pkg.sv $(filter-out rtl/ibuf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SIGNATURE := flow/scripts/signature.sh

@@ -27,6 +27,7 @@ module ibuf_apb (
   } apb_state_t;
 
   typedef enum logic [1:0] {
+    CORE_RESUME,       // after a reset, waiting for the request to fall
     CORE_IDLE,
     CORE_BUSY,         // access issued to the registers
     CORE_ACKNOWLEDGE   // acknowledge raised, waiting for the request to fall
@@ -49,6 +50,7 @@ module ibuf_apb (
   // CORE CLOCK DOMAIN
 
   core_state_t core_state;
+  logic        core_open;        // out of reset and resumed
   logic        request_seen;
   logic        acknowledge;
   logic        abandoned;        // request fell while the access was under way
@@ -66,7 +68,7 @@ module ibuf_apb (
   ibuf_sync u_core_status_sync (
     .clk(pclk),
     .clear_n(1'b1),
-    .d(core_rst_n),
+    .d(core_open),
     .q(core_running)
   );
 
@@ -160,10 +162,15 @@ module ibuf_apb (
   assign pslverr = error;
 
   // CORE STATE
-
+  // After a core reset the core side serves nothing until the request has fallen. A reset
+  // shorter than a pclk cycle can pass unseen on the APB side, which may then still take
+  // an acknowledge raised before the reset, so held_rdata must not be reloaded for the
+  // same request. core_open stays low meanwhile, so that an APB side that waits on an
+  // acknowledge sees the reset and withdraws its request.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_state <= CORE_IDLE;
+      core_state <= CORE_RESUME;
+      core_open <= 1'b0;
       acknowledge <= 1'b0;
       abandoned <= 1'b0;
       access_valid <= 1'b0;
@@ -174,6 +181,13 @@ module ibuf_apb (
       access_valid <= 1'b0;
 
       case (core_state)
+        CORE_RESUME: begin
+          if (!request_seen) begin
+            core_open <= 1'b1;
+            core_state <= CORE_IDLE;
+          end
+        end
+
         CORE_IDLE: begin
           if (request_seen) begin
             access_valid <= 1'b1;
@@ -205,11 +219,6 @@ module ibuf_apb (
             core_state <= CORE_IDLE;
           end
         end
-
-        default: begin
-          acknowledge <= 1'b0;
-          core_state <= CORE_IDLE;
-        end
       endcase
     end
   end
@@ -221,5 +230,23 @@ module ibuf_apb (
       held_rdata <= access_rdata;
     end
   end
+
+  // CHECKS
+  // The read data must hold while the APB side waits with the acknowledge in view. The
+  // check compares the two clock domains' registers at each core edge and drives nothing.
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_rdata_held: assert property (@(posedge core_clk) disable iff (!checks_on || !apb_rst_n)
+    (core_state == CORE_BUSY && access_done) |-> !(apb_state == APB_REQUEST && ack_seen));
 
 endmodule

@@ -37,21 +37,23 @@ module ibuf_elastic
   endfunction
 
   // RESET HANDSHAKE
-  // A reset on either side stops both sides (clear). A side zeroes its pointers (flush)
-  // only while it sees the other side stopped, and a reset request is held until the
-  // other side has flushed. Neither side therefore sees the other pointer jump while it
-  // runs, and both pointers read zero before either side runs again.
+  // A reset on either side stops both sides (clear), and the core side then runs a
+  // flush handshake. It first waits for rx_flushed to read low with its own flush
+  // request low, then raises the request and waits for rx_flushed to read high. The
+  // receive side zeroes its pointers only while it is stopped and sees that request, in
+  // the same edge that sets rx_flushed. Receive flops hold power-up values until rx_clk
+  // runs, so a level seen only high proves nothing, and the core side leaves its clear
+  // state only on a flush that the receive side performed for its own request.
   logic rx_request;
   logic rx_clear;
   logic rx_flush;
   logic rx_flushed;
   logic core_request;
+  logic core_flush_request;
   logic core_flush;
-  logic core_flushed;
   logic core_clear_rx;
-  logic core_flushed_rx;
+  logic flush_request_rx;
   logic rx_request_core;
-  logic rx_clear_core;
   logic rx_flushed_core;
 
   ibuf_sync u_core_clear_sync (
@@ -61,11 +63,11 @@ module ibuf_elastic
     .q(core_clear_rx)
   );
 
-  ibuf_sync u_core_flushed_sync (
+  ibuf_sync u_flush_request_sync (
     .clk(rx_clk),
     .clear_n(1'b1),
-    .d(core_flushed),
-    .q(core_flushed_rx)
+    .d(core_flush_request),
+    .q(flush_request_rx)
   );
 
   ibuf_sync u_rx_request_sync (
@@ -75,13 +77,6 @@ module ibuf_elastic
     .q(rx_request_core)
   );
 
-  ibuf_sync u_rx_clear_sync (
-    .clk(core_clk),
-    .clear_n(1'b1),
-    .d(rx_clear),
-    .q(rx_clear_core)
-  );
-
   ibuf_sync u_rx_flushed_sync (
     .clk(core_clk),
     .clear_n(1'b1),
@@ -89,20 +84,33 @@ module ibuf_elastic
     .q(rx_flushed_core)
   );
 
-  assign rx_flush = rx_clear && core_clear_rx;
-  assign core_flush = core_clear && rx_clear_core;
+  assign rx_flush = rx_clear && flush_request_rx;
 
+  // A receive reset is held as a request until a flush has zeroed both pointers.
   always_ff @(posedge rx_clk) begin
-    rx_request <= !rx_reset_n || (rx_request && !core_flushed_rx);
+    rx_request <= !rx_reset_n || (rx_request && !rx_flush);
     rx_clear <= !rx_reset_n || rx_request || core_clear_rx;
     rx_flushed <= rx_flush;
   end
 
+  // The core side flushes in the edge that sees the receive side's flush, while the
+  // receive side is still stopped by core_clear. A receive request still in view holds
+  // the core side until the receive reset has ended.
+  assign core_flush = core_request && core_flush_request && rx_flushed_core && !rx_request_core;
+
   always_ff @(posedge core_clk) begin
-    core_request <= !core_reset_n || (core_request && !rx_flushed_core);
-    core_clear <= !core_reset_n || core_request || rx_request_core;
-    core_flushed <= core_flush;
+    if (!core_reset_n || (!core_request && rx_request_core)) begin
+      core_request <= 1'b1;
+      core_flush_request <= 1'b0;
+    end else if (core_flush) begin
+      core_request <= 1'b0;
+      core_flush_request <= 1'b0;
+    end else if (core_request && !rx_flushed_core) begin
+      core_flush_request <= 1'b1;
+    end
   end
+
+  assign core_clear = core_request;
 
   assign rx_ready = !rx_clear;
 
@@ -187,56 +195,24 @@ module ibuf_elastic
   end
 
   // ASSERTIONS
-  // From a random start the pointers and synchronizers hold any value, and a clear or a
-  // flush can read true for a cycle or two before any reset has acted. The checks start
-  // once both sides have held their flush for four cycles in a row, which only a reset
-  // handshake does. The counters drive nothing.
-  logic [2:0] rx_flush_cycles;
-  logic [2:0] core_flush_cycles;
-  logic       checks_on;
+  // From a random start the pointers and synchronizers hold any value until a flush
+  // handshake has completed after a core reset, so the checks wait for that. The flags
+  // drive nothing.
+  logic core_reset_seen;
+  logic checks_on;
 
   initial begin
-    rx_flush_cycles = '0;
-    core_flush_cycles = '0;
-  end
-
-  always @(posedge rx_clk) begin
-    if (!rx_flush) begin
-      rx_flush_cycles <= '0;
-    end else if (rx_flush_cycles != 3'd4) begin
-      rx_flush_cycles <= rx_flush_cycles + 3'd1;
-    end
+    core_reset_seen = 1'b0;
+    checks_on = 1'b0;
   end
 
   always @(posedge core_clk) begin
-    if (!core_flush) begin
-      core_flush_cycles <= '0;
-    end else if (core_flush_cycles != 3'd4) begin
-      core_flush_cycles <= core_flush_cycles + 3'd1;
+    if (!core_reset_n) begin
+      core_reset_seen <= 1'b1;
+    end else if (core_reset_seen && core_flush) begin
+      checks_on <= 1'b1;
     end
   end
-
-  logic rx_flush_held;
-  logic core_flush_held;
-
-  initial begin
-    rx_flush_held = 1'b0;
-    core_flush_held = 1'b0;
-  end
-
-  always @(posedge rx_clk) begin
-    if (rx_flush_cycles == 3'd4) begin
-      rx_flush_held <= 1'b1;
-    end
-  end
-
-  always @(posedge core_clk) begin
-    if (core_flush_cycles == 3'd4) begin
-      core_flush_held <= 1'b1;
-    end
-  end
-
-  assign checks_on = rx_flush_held && core_flush_held;
 
   a_rx_fill: assert property (@(posedge rx_clk) disable iff (rx_clear || !checks_on)
     rx_fill <= 6'(EB_DEPTH));

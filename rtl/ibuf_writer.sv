@@ -117,8 +117,12 @@ module ibuf_writer
 
   assign admit = {1'b0, held_pairs[word_class], 1'b0} < thresh_force[word_class] && room[word_class];
   assign storing = word_first ? admit : active;
-  assign store = storing && !word_abort && index < STORE_LIMIT;
   assign runt = length < 12'(MIN_FRAME_BYTES);
+
+  // The end word of a runt or of an errored frame is not stored, because the frame is
+  // rewound anyway. Every frame starts in bank 0, so storing it would load that bank
+  // alone with back-to-back one-word frames, faster than its handshake drains.
+  assign store = storing && !word_abort && index < STORE_LIMIT && !(word_last && (word_error || runt));
   assign oversize = index >= STORE_LIMIT;
   assign good_end = storing && !word_abort && word_last && !word_error && !runt && !oversize;
   assign push_fire = push_valid && push_owned == 2'b00;

@@ -63,14 +63,14 @@ if {[catch {
     current_instance u_port$index
     set rx_reset_first [get_cells -hierarchical *u_rx_reset_sync*stage1*]
     set core_side_first [get_cells -hierarchical {*u_elastic*u_write_pointer_sync*stage1*
-      *u_elastic*u_rx_request_sync*stage1* *u_elastic*u_rx_clear_sync*stage1* *u_elastic*u_rx_flushed_sync*stage1*}]
+      *u_elastic*u_rx_request_sync*stage1* *u_elastic*u_rx_flushed_sync*stage1*}]
     set rx_side_first [get_cells -hierarchical {*u_elastic*u_read_pointer_sync*stage1*
-      *u_elastic*u_core_clear_sync*stage1* *u_elastic*u_core_flushed_sync*stage1*}]
+      *u_elastic*u_core_clear_sync*stage1* *u_elastic*u_flush_request_sync*stage1*}]
     set buffer_rows [get_cells -hierarchical *u_elastic*g_row*word*]
     set crossing_first_data [get_pins -hierarchical {*u_elastic*u_write_pointer_sync*stage1*/D
-      *u_elastic*u_rx_request_sync*stage1*/D *u_elastic*u_rx_clear_sync*stage1*/D
+      *u_elastic*u_rx_request_sync*stage1*/D
       *u_elastic*u_rx_flushed_sync*stage1*/D *u_elastic*u_read_pointer_sync*stage1*/D
-      *u_elastic*u_core_clear_sync*stage1*/D *u_elastic*u_core_flushed_sync*stage1*/D}]
+      *u_elastic*u_core_clear_sync*stage1*/D *u_elastic*u_flush_request_sync*stage1*/D}]
     current_instance
     foreach {name cells} [list reset $rx_reset_first core $core_side_first receive $rx_side_first rows $buffer_rows \
                             crossing $crossing_first_data] {
