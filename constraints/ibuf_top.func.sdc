@@ -38,13 +38,51 @@ set_timing_derate -early -cell_check 1.10 $sram
 set_timing_derate -late -cell_check 1.10 $sram
 
 # RECEIVE PORTS
+# The MAC inputs' budget counts from the receive clock's mean arrival at the
+# receive registers, and those lie in the partition, which the top sees only
+# through its timing view. Each port's inputs are therefore timed against a
+# virtual clock whose source latency is that mean arrival: the top's own
+# arrival at the partition's rx_clk pin plus the partition's mean insertion,
+# which the partition's view step writes for each corner. Flat timing of the
+# hierarchy sees the registers and takes their mean directly. A session with
+# several corners takes the slow one's figure.
 source /opt/signoff/sdc.tcl
+
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set mac_corner $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::env(CORNER)]} {
+  set mac_corner $::env(CORNER)
+} else {
+  set mac_corner slow
+}
+set flat_hierarchy [expr {[llength [get_lib_cells -quiet */ibuf_port]] == 0}]
+if {!$flat_hierarchy} {
+  source $::env(PORT_VIEWS)/ibuf_port_${mac_corner}_clocks.tcl
+}
 
 foreach port {0 1 2 3 4 5 6 7} {
   set rx_outside($port) [at_mean_arrival rx${port}_clk]
+  if {$flat_hierarchy} {
+    set mac_arrival [mean_clock_arrival rx${port}_clk]
+  } else {
+    sta::worst_slack_cmd max
+    set rx_pin [lindex [get_pins u_port${port}/rx_clk] 0]
+    set pin_times [::clock_arrival::at_vertex [lindex [$rx_pin vertices] 0] rise 1]
+    set pin_arrival 0.0
+    if {[dict exists $pin_times rx${port}_clk]} {
+      set by_corner [dict get $pin_times rx${port}_clk]
+      set pin_arrival [sta::time_sta_ui [expr {[dict exists $by_corner $mac_corner] ? \
+        [dict get $by_corner $mac_corner] : [lindex [dict values $by_corner] 0]}]]
+    }
+    set mac_arrival [expr {$pin_arrival + $partition_rx_mean}]
+  }
+  create_clock -name rx${port}_mac_clk -period 2559.7
+  set_clock_uncertainty -setup 77 [get_clocks rx${port}_mac_clk]
+  set_clock_uncertainty -hold 8 [get_clocks rx${port}_mac_clk]
+  set_clock_latency -source $mac_arrival [get_clocks rx${port}_mac_clk]
   set rx_inputs [get_ports "rx${port}_data\[*\] rx${port}_valid rx${port}_sop rx${port}_eop rx${port}_empty\[*\] rx${port}_error"]
-  set_input_delay {*}$rx_outside($port) -max 1150 $rx_inputs
-  set_input_delay {*}$rx_outside($port) -min 80 $rx_inputs
+  set_input_delay -clock rx${port}_mac_clk -max 1150 $rx_inputs
+  set_input_delay -clock rx${port}_mac_clk -min 80 $rx_inputs
 }
 
 # SLOT AND NEIGHBOR PORTS

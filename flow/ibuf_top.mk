@@ -21,7 +21,7 @@ top-force:
 # partition exists.
 TOP_PLACEHOLDER := $(TOP_BUILD)/placeholder
 TOP_REAL_VIEWS := build/ibuf_port/views
-TOP_VIEW_NAMES := ibuf_port.lef ibuf_port_slow.lib ibuf_port_fast.lib
+TOP_VIEW_NAMES := ibuf_port.lef ibuf_port_slow.lib ibuf_port_fast.lib ibuf_port_slow_clocks.tcl ibuf_port_fast_clocks.tcl
 TOP_PORT_VIEWS ?= $(TOP_REAL_VIEWS)
 TOP_SDC ?= constraints/ibuf_top.func.sdc
 override TOP_PORT_VIEWS := $(if $(filter placeholder,$(TOP_PORT_VIEWS)),$(TOP_PLACEHOLDER),$(TOP_PORT_VIEWS))
@@ -30,7 +30,8 @@ TOP_SHIFT_SDC := constraints/ibuf_top.shift.sdc
 
 # The typical view is digested once it exists. Power and the typical corner
 # of sign-off read it, the flow does not.
-TOP_VIEWS = $(addprefix $(TOP_PORT_VIEWS)/,$(TOP_VIEW_NAMES)) $(wildcard $(TOP_PORT_VIEWS)/ibuf_port_typical.lib)
+TOP_VIEWS = $(addprefix $(TOP_PORT_VIEWS)/,$(TOP_VIEW_NAMES)) $(wildcard $(TOP_PORT_VIEWS)/ibuf_port_typical.lib \
+  $(TOP_PORT_VIEWS)/ibuf_port_typical_clocks.tcl)
 
 # Only the stand-ins are made here. Real views and constraints are other
 # flows' outputs, so they enter the signatures but are never prerequisites.
@@ -49,7 +50,7 @@ endef
 top-placeholder: $(TOP_PLACEHOLDER)/ibuf_port.lef
 
 $(TOP_PLACEHOLDER)/ibuf_port.lef $(TOP_PLACEHOLDER)/ibuf_port_slow.lib $(TOP_PLACEHOLDER)/ibuf_port_fast.lib \
-$(TOP_PLACEHOLDER)/ibuf_top.func.sdc &: $(TOP_FLOW)/placeholder_views.py rtl/ibuf_port.sv
+$(TOP_PLACEHOLDER)/ibuf_port_slow_clocks.tcl $(TOP_PLACEHOLDER)/ibuf_port_fast_clocks.tcl $(TOP_PLACEHOLDER)/ibuf_top.func.sdc &: $(TOP_FLOW)/placeholder_views.py rtl/ibuf_port.sv
 	python3 $(TOP_FLOW)/placeholder_views.py rtl/ibuf_port.sv $(TOP_PLACEHOLDER)
 
 # SYNTHESIS

@@ -71,9 +71,11 @@ if {[catch {
       *u_elastic*u_rx_request_sync*stage1*/D
       *u_elastic*u_rx_flushed_sync*stage1*/D *u_elastic*u_read_pointer_sync*stage1*/D
       *u_elastic*u_core_clear_sync*stage1*/D *u_elastic*u_flush_request_sync*stage1*/D}]
+    set mac_first_data [get_pins -hierarchical {*u_rx_in*data_q*/D *u_rx_in*valid_q*/D *u_rx_in*sop_q*/D
+      *u_rx_in*eop_q*/D *u_rx_in*empty_q*/D *u_rx_in*error_q*/D}]
     current_instance
     foreach {name cells} [list reset $rx_reset_first core $core_side_first receive $rx_side_first rows $buffer_rows \
-                            crossing $crossing_first_data] {
+                            crossing $crossing_first_data mac $mac_first_data] {
       if {[llength $cells] == 0} {
         error "u_port$index: no $name cells for the partition's exceptions"
       }
@@ -88,7 +90,13 @@ if {[catch {
       set_max_delay 1000 -ignore_clock_latency -from $buffer_rows -to [get_clocks core_clk]
       set_false_path -hold -from $buffer_rows -to [get_clocks core_clk]
     } else {
+      # scan_en holds SE at 1 in shift mode, so these flops capture their scan
+      # input and never D, and the Liberty hold arcs on D apply only with SE at
+      # 0. The MAC inputs' D pins are measured here against the whole
+      # hierarchy's mean scan_clk arrival, which none of the partition's own
+      # trees sits at.
       set_false_path -hold -to $crossing_first_data
+      set_false_path -hold -to $mac_first_data
     }
   }
   set_propagated_clock [all_clocks]

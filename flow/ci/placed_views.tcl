@@ -11,3 +11,8 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/ibuf_port.lef
 }
 write_timing_model -library_name ibuf_port_$corner -cell_name ibuf_port $out_dir/ibuf_port_$corner.lib
+
+# The receive clock's mean arrival for the top's constraints, 0 before the tree.
+set channel [open $out_dir/ibuf_port_${corner}_clocks.tcl w]
+puts $channel "set partition_rx_mean 0.0"
+close $channel

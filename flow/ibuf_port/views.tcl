@@ -15,3 +15,15 @@ if {$corner eq "slow"} {
 # TIMING MODEL
 write_timing_model -library_name ibuf_port_$corner -cell_name ibuf_port \
   $build_dir/views/ibuf_port_$corner.lib
+
+# RECEIVE CLOCK ARRIVAL
+# The MAC inputs' budget counts from the receive clock's mean arrival at this
+# block's registers, which the timing model does not give. The top's
+# constraints read it from this file, in ps from the rx_clk pin.
+set rx_mean [mean_clock_arrival rx_clk]
+if {$rx_mean <= 0} {
+  utl::error FLW 701 "rx_clk has no mean arrival at the $corner corner"
+}
+set channel [open $build_dir/views/ibuf_port_${corner}_clocks.tcl w]
+puts $channel [format "set partition_rx_mean %.2f" $rx_mean]
+close $channel

@@ -19,11 +19,14 @@ report_stage hold_before
 # ENDPOINTS UNDER THE MARGIN
 # The same rule as the repair stage's: a margin of 8 ps, since paths into the
 # partitions read some 5 ps better on their views than in flat timing of the
-# hierarchy. A BUFx2 at its load gives at least 9 ps of hold at FF and 16 ps
-# at SS, and costs at most 20 ps of setup at SS. A chain is cut short where it
-# would take setup under 10 ps. Both modes are timed at once, with scan_en
-# free.
+# hierarchy. Paths that start in a partition get 18 ps, because flat timing of
+# run make-signoff-2 read the partitions' outputs into the packer's head
+# registers at FF 8 ps or more below this stage's figure on the views (-1.7 ps
+# flat). A BUFx2 at its load gives at least 9 ps of hold at FF and 16 ps at SS,
+# and costs at most 20 ps of setup at SS. A chain is cut short where it would
+# take setup under 10 ps. Both modes are timed at once, with scan_en free.
 set hold_margin 8
+set hold_margin_partition 18
 set hold_gain {slow 16 fast 9}
 set hold_setup_cost 20
 set hold_setup_margin 10
@@ -31,18 +34,23 @@ set hold_need [dict create]
 set hold_pins [dict create]
 foreach corner $corners {
   set found {}
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
-      -group_path_count 20000 -endpoint_path_count 1] {
-    lappend found [get_property $path_end endpoint] [get_property $path_end slack]
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin_partition \
+      -group_path_count 40000 -endpoint_path_count 4] {
+    set start [get_property [get_property $path_end startpoint] full_name]
+    set margin [expr {[string match u_port*/* $start] ? $hold_margin_partition : $hold_margin}]
+    lappend found [get_property $path_end endpoint] [get_property $path_end slack] $margin
   }
-  foreach {pin slack} $found {
+  foreach {pin slack margin} $found {
+    if {$slack >= $margin} {
+      continue
+    }
     set name [get_full_name $pin]
     dict set hold_pins $name $pin
-    set count [expr {int(ceil(($hold_margin - $slack) / [dict get $hold_gain $corner]))}]
+    set count [expr {int(ceil(($margin - $slack) / [dict get $hold_gain $corner]))}]
     if {![dict exists $hold_need $name] || $count > [dict get $hold_need $name]} {
       dict set hold_need $name $count
     }
-    utl::info FLW 541 [format "%s at %.1f ps of hold at %s" $name $slack $corner]
+    utl::info FLW 541 [format "%s at %.1f ps of hold at %s, margin %d ps" $name $slack $corner $margin]
   }
 }
 # The slacks are read only after every path is found, since a new query

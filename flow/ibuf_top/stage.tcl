@@ -20,13 +20,12 @@ proc open_tree_design {input parasitics {mac_hold 0}} {
   set_propagated_clock [all_clocks]
   set_dont_use $::dont_use
 
-  # The MAC inputs' 80 ps of least delay counts from the receive clock at its
-  # port, since the top holds no receive register, while the partitions'
-  # registers sit about 250 ps (slow) down their trees. Buffering that
-  # difference on 1,080 inputs would take more than the top's whole
-  # hold-buffer share, so repair leaves the hold of these inputs alone, in the
-  # flow only. The sign-off constraints keep the check. A session that
-  # measures these inputs keeps it too.
+  # The MAC inputs are timed against the mean arrival at the partitions'
+  # receive registers (the virtual clocks of the constraints), and the
+  # partition holds their hold margin. A session with both corners takes the
+  # slow corner's arrival, which reads hold at FF too kindly, so repair leaves
+  # the hold of these inputs alone, in the flow only. Sign-off and flat timing
+  # time them at each corner, and a session that measures them keeps them.
   if {!$mac_hold} {
     set_false_path -hold -from [get_ports {rx*_data[*] rx*_valid rx*_sop rx*_eop rx*_empty[*] rx*_error}]
   }
