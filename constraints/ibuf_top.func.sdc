@@ -48,8 +48,8 @@ set_timing_derate -late -cell_check 1.10 $sram
 # several corners takes the slow one's figure.
 source /opt/signoff/sdc.tcl
 
-if {[info exists ::env(SIGNOFF_CORNER)]} {
-  set mac_corner $::env(SIGNOFF_CORNER)
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set mac_corner $::env(SIGNOFF_ROLE)
 } elseif {[info exists ::env(CORNER)]} {
   set mac_corner $::env(CORNER)
 } else {
