@@ -88,7 +88,7 @@ APB map
 
 APB3 is 32 bits wide with a 12-bit byte address.
 Every access takes wait states while it crosses into the core clock and back.
-``pslverr`` is returned only for an access that starts while the core is in reset, and unmapped addresses read 0.
+``pslverr`` is returned only around a core reset, as specified in *Interface*, section APB, and unmapped addresses read 0.
 
 =========================  ==================================================================
 Byte address               Contents
@@ -106,7 +106,8 @@ Fields and reset values are in *Interface*, section Registers.
 Software bring-up
 -----------------
 
-1. Release ``presetn``, and release ``core_rst_n`` together with the downstream slot buffer's reset, with all clocks running.
+1. Release ``presetn``, and release ``core_rst_n`` together with the downstream slot buffer's reset, with ``core_clk`` and ``pclk`` running.
+   A port whose receive clock starts later is brought up by its own receive reset, given with both its receive clock and ``core_clk`` running.
 2. Read ``STATUS`` until the access completes without ``pslverr``.
 3. Write ``RING_SPLIT[p]`` for each port (even, 128 to 384 words) and read it back, because other values are ignored.
 4. Write ``PCP_MAP``, ``DEFAULT_CLASS``, ``THRESH_LOW`` and ``THRESH_HIGH`` of each port.
@@ -179,8 +180,9 @@ block views                                   GDS, LEF (pins and M8, M9 power), 
                                               SDC for ``func`` and ``shift``
 block Liberty                                 slow, typical and fast, each written in a session of its own
 routed databases                              ``ibuf_top`` and ``ibuf_port``
-partition abstract                            LEF and Liberty of ``ibuf_port`` per corner, for flat timing
-                                              across the hierarchy
+partition abstract                            LEF and Liberty of ``ibuf_port`` per corner, with its mean
+                                              ``rx_clk`` insertion per corner (``ibuf_port_CORNER_clocks.tcl``,
+                                              read by the top's constraints)
 hold-buffer area per level                    measured against 8% of cell area in a partition and 10% at
                                               the top. Measured, 0.00% in the partition (2 cells, run
                                               ``port-route-3``) and 2.05% at the top (1,723 cells, run

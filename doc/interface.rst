@@ -16,39 +16,40 @@ On the slot bus, segment ``s`` of a frame holds frame bytes ``8s`` to ``8s+7``, 
 Top ports
 ---------
 
-================================  =====  =========  ===========  =============================================
-Port                              Dir    Width      Clock        Notes
-================================  =====  =========  ===========  =============================================
-``core_clk``                      in     1                       1.0 GHz
-``core_rst_n``                    in     1          async        active low, synchronized inside
-``rxN_clk``, N = 0 to 7           in     1                       390.625 MHz, 100 ppm, one per port
-``rxN_rst_n``                     in     1          async        active low
-``rxN_data``                      in     128        ``rxN_clk``
-``rxN_valid``                     in     1          ``rxN_clk``
-``rxN_sop``, ``rxN_eop``          in     1 each     ``rxN_clk``
-``rxN_empty``                     in     4          ``rxN_clk``  unused bytes of the end word
-``rxN_error``                     in     1          ``rxN_clk``  frame is bad, on the end word
-``slot_data``                     out    256        core         segment k in bits ``64k+63:64k``
-``slot_valid``                    out    4          core         a prefix of the four segments
-``slot_sop``, ``slot_eop``        out    4 each     core         first and last segment of a frame
-``slot_class``                    out    4          core         1 for the high class
-``slot_port``                     out    12         core         segment k in bits ``3k+2:3k``
-``slot_bytes``                    out    4          core         valid bytes of the segment with ``slot_eop``
-``slot_credit``                   in     1          core         one credit per cycle high
-``nbr_in``                        in     520        core
-``nbr_out``                       out    520        core         ``nbr_in`` two cycles later
-``pclk``, ``presetn``             in     1 each                  APB clock and asynchronous reset
-``psel``, ``penable``, ``pwrite``  in     1 each     ``pclk``     APB3
-``paddr``                         in     12         ``pclk``     byte address, bits 1:0 ignored
-``pwdata``                        in     32         ``pclk``
-``prdata``                        out    32         ``pclk``
-``pready``, ``pslverr``           out    1 each     ``pclk``
-``scan_clk``                      in     1                       shift mode only
-``scan_en``, ``test_mode``        in     1 each                  0 in functional mode
-``scan_in``, ``scan_out``         in/out 37 each    ``scan_clk`` chains 4p to 4p+3 in port p, 32 to 36 at the top
-================================  =====  =========  ===========  =============================================
+=================================  ======  =======  ============  ================================================
+Port                               Dir     Width    Clock         Notes
+=================================  ======  =======  ============  ================================================
+``core_clk``                       in      1                      1.0 GHz
+``core_rst_n``                     in      1        async         active low, synchronized inside
+``rxN_clk``, N = 0 to 7            in      1                      390.625 MHz, 100 ppm, one per port
+``rxN_rst_n``                      in      1        async         active low
+``rxN_data``                       in      128      ``rxN_clk``
+``rxN_valid``                      in      1        ``rxN_clk``
+``rxN_sop``, ``rxN_eop``           in      1 each   ``rxN_clk``
+``rxN_empty``                      in      4        ``rxN_clk``   unused bytes of the end word
+``rxN_error``                      in      1        ``rxN_clk``   frame is bad, on the end word
+``slot_data``                      out     256      core          segment k in bits ``64k+63:64k``
+``slot_valid``                     out     4        core          a prefix of the four segments
+``slot_sop``, ``slot_eop``         out     4 each   core          first and last segment of a frame
+``slot_class``                     out     4        core          1 for the high class
+``slot_port``                      out     12       core          segment k in bits ``3k+2:3k``
+``slot_bytes``                     out     4        core          valid bytes of the segment with ``slot_eop``
+``slot_credit``                    in      1        core          one credit per cycle high
+``nbr_in``                         in      520      core
+``nbr_out``                        out     520      core          ``nbr_in`` two cycles later
+``pclk``, ``presetn``              in      1 each                 APB clock and asynchronous reset
+``psel``, ``penable``, ``pwrite``  in      1 each   ``pclk``      APB3
+``paddr``                          in      12       ``pclk``      byte address, bits 1:0 ignored
+``pwdata``                         in      32       ``pclk``
+``prdata``                         out     32       ``pclk``
+``pready``, ``pslverr``            out     1 each   ``pclk``
+``scan_clk``                       in      1                      shift mode only
+``scan_en``, ``test_mode``         in      1 each                 0 in functional mode
+``scan_in``, ``scan_out``          in/out  37 each  ``scan_clk``  chains 4p to 4p+3 in port p, 32 to 36 at the top
+=================================  ======  =======  ============  ================================================
 
-``slot_bytes`` is 1 to 8 in a slot that has an end of frame, and 0 otherwise. The data of invalid segments, and bytes beyond the frame's end in its last segment, are undefined.
+``slot_bytes`` is 1 to 8 in a slot that has an end of frame, and 0 otherwise. ``slot_sop``, ``slot_eop``, ``slot_class`` and ``slot_port`` are 0 on invalid segments.
+The data of invalid segments, and bytes beyond the frame's end in its last segment, are undefined.
 
 Receive port
 ------------
@@ -57,19 +58,20 @@ Receive port
 - A valid word outside a frame and without ``rx_sop`` is discarded.
 - A word with ``rx_sop`` inside an open frame ends the open frame in error and starts a new one.
 - A frame is cut off and ends in error when the elastic buffer is full, or when the receive or core logic of the port enters reset during the frame. The receive side then discards words until the next ``rx_sop``.
+  A frame whose first word meets a full elastic buffer is lost without being counted. At line rate the buffer does not fill.
 - The port accepts every valid word while it is out of reset. There is no back-pressure toward the MAC.
 
 Storage and admission
 ---------------------
 
 Each port owns 512 words of 16 bytes in two banks: word ``j`` of a frame lies in bank ``j mod 2``, and both banks use one row (the pair address) for a word pair.
-The low-class ring holds pairs ``RING_SPLIT`` to 255 and the high-class ring holds pairs 0 to ``RING_SPLIT - 1``. A frame starts on an even word and is stored contiguously, wrapping from the end of its ring to its start.
+The low-class ring holds pairs ``RING_SPLIT/2`` to 255 and the high-class ring holds pairs 0 to ``RING_SPLIT/2 - 1``. A frame starts on an even word and is stored contiguously, wrapping from the end of its ring to its start.
 
-- The class of a frame is ``PCP_MAP[pcp]`` if bytes 12 and 13 are 0x81 and 0x00 (TPID 0x8100), where ``pcp`` is bits 7:5 of byte 14. Otherwise it is ``DEFAULT_CLASS``.
+- The class of a frame is ``PCP_MAP[pcp]`` if bytes 12 and 13 are 0x81 and 0x00 (TPID 0x8100), where ``pcp`` is bits 7:5 of byte 14. Otherwise it is ``DEFAULT_CLASS``. The class of a frame shorter than 15 bytes is free.
 - At its first word a frame is admitted if the ring of its class holds fewer words than the threshold in force and the class's descriptor queue holds fewer than ``DESC_DEPTH`` entries. Otherwise the whole frame is discarded and counted in ``DROP_LOW`` or ``DROP_HIGH``.
   A good frame holds an entry of its class queue from its last word until the top reports it read (``rd_done``), so an entry still counts after its pop and while its descriptor waits for its bank writes.
 - The threshold in force is the smaller of ``THRESH_LOW`` (``THRESH_HIGH``) and the ring's size less 126 words.
-- A ring holds every word pair from the oldest frame that the top has not finished reading to the pair after the last word written, the frame being written included.
+- A ring holds every word pair from the oldest frame that the top has not finished reading up to and including the pair of the last word written, the frame being written included. A frame of ``w`` words holds 2 x ceil(``w``/2) words.
 - The writer stores at most 125 words of a frame. A frame that is shorter than 64 bytes, longer than 2,000 bytes or ends with the error flag is rewound at its end, its descriptor is never queued, and it is counted once: in ``ERROR_FRAMES`` if it has the error flag, else ``RUNT_FRAMES`` or ``OVERSIZE_FRAMES``. A dropped frame is counted only in the drop counter.
 - A good frame's descriptor (pair address, length in bytes) is pushed into its class queue once every word of the frame has been written into its bank. Its space is released when the top reports that its last word has been read (``rd_done``), never at the pop.
 - ``ENABLE`` clear: the core side discards every frame, without counting it, and the packer issues nothing.
@@ -90,8 +92,9 @@ Packer
 Queue ``q = 2 * port + class`` has a signed deficit in bytes, cleared by core reset, and a ``QUANTUM`` register.
 
 - A queue is eligible while it has a head, its deficit is above zero, it was not popped in the three cycles before, and its port is not the port of the frame that spills into the slot.
-- Among eligible queues the high class goes first. A round-robin pointer per class picks the port, starting after the port last picked in that class.
-- In a cycle in which a new frame could start and no queue is eligible, every deficit is raised by its quantum and capped at the quantum. A queue held out only by the three cycles after its pop or by the spill port therefore does not delay a replenish. Empty queues take part, and a queue that empties keeps its deficit.
+- Among eligible queues the high class goes first. A round-robin pointer per class picks the port, starting after the port last picked in that class. After a core reset each pointer starts at port 0.
+- In a cycle in which a new frame could start and no queue with a head has a deficit above zero, leaving out queues in the three cycles after their pop, every deficit is raised by its quantum and capped at the quantum.
+  A queue held out only by the three cycles after its pop therefore does not delay a replenish, while one held out only by the spill port does. Empty queues take part, and a queue that empties keeps its deficit.
 - The picked frame's length is subtracted from its queue's deficit, so a deficit stays between -2,000 and the quantum.
 - Only the order within one queue is specified. The order of frames of different queues on the slot bus is free within these rules.
 
@@ -143,8 +146,9 @@ APB
 
 - Every access takes wait states while it crosses to the core clock and back. ``pslverr`` is low unless stated.
 - An access that starts while the core is in reset completes at once with ``pslverr`` and has no effect.
-- The APB side sees the end of a core reset through its own two-flop synchronizer, up to four core cycles and three ``pclk`` cycles after ``core_rst_n`` rises. An access that starts in that window may still complete with ``pslverr``.
-- An access under way when a core reset begins is carried out after the reset ends, on the reset values, and completes then.
+- The APB side sees the start and the end of a core reset through its own two-flop synchronizer, up to five core cycles and three ``pclk`` cycles after ``core_rst_n`` falls or rises. An access that starts in the window after the rise may still complete with ``pslverr``.
+- In the window after the fall, an access already acknowledged by the core side may still complete with its result from before the reset, and an access that starts is treated as under way.
+- An access under way at a core reset completes once, either with its result from before the reset or after the reset ends, carried out on the reset values.
 - While ``presetn`` is low, ``pready`` is low. An APB reset alone clears the APB interface, and the next access waits until a core-side access still under way has finished.
 - A read returns the register's value in the core cycle in which the access is carried out.
 

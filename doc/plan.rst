@@ -266,6 +266,9 @@ The SRAMs behind tap 4 (69.0 ps) run less far ahead than the planned 80 ps, and 
 Port budgets count from the mean clock arrival at the level's registers, so insertion delay does not consume them.
 The registers on port paths must therefore sit within 5% of the period (50 ps for the core) of that mean.
 The MAC input registers are kept within 30 ps of the receive mean, because the 80 ps minimum input delay is their hold margin.
+At the top the receive registers lie inside the partitions, which the top sees only through their timing views.
+The top's constraints therefore time each port's MAC inputs against a virtual clock (``rx0_mac_clk`` to ``rx7_mac_clk``) whose source latency is that mean: the top's own arrival at the partition's ``rx_clk`` pin plus the partition's mean receive insertion, which the partition's view step writes for each corner.
+Flat timing of the hierarchy takes the mean of the registers directly.
 
 SRAM early branch and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,6 +389,8 @@ Both banks of its port are then busy for 63 cycles while 63 x 0.39 = 24.6 words 
 One such read from an empty buffer leaves about 24 words, and a second read back to back would overflow the 32-word buffer after about 20 more cycles.
 The port therefore raises ``wrq_high`` at 24 words, and while any port has it raised S0 leaves one cycle in four free.
 A free cycle writes one word to each bank, so the port drains 0.5 words a cycle against 0.39 arriving.
+Every frame starts in bank 0, and the writer does not store the end word of a runt or of a frame with the error flag, so at most three of every five arriving words go to one bank (a 5-word frame).
+That bank then takes at most 0.6 x 0.39 = 0.234 words a cycle, within the 0.33 of its handshake and the 0.25 of the free cycles, and the port drains at least 0.25 / 0.6 = 0.42 words a cycle in the free cycles.
 
 =================================================================  ===========  =============
 Delay from 24 words to the writer's first visible pop              Core cycles  Words at 0.39
