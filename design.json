@@ -149,7 +149,10 @@
       "+test=stall",
       "+test=resets",
       "+test=registers",
-      "+test=sched"
+      "+test=sched",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=runts",
+      "+test=apb_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -63,7 +63,10 @@
       "+test=stall",
       "+test=resets",
       "+test=registers",
-      "+test=sched"
+      "+test=sched",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=runts",
+      "+test=apb_reset"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

@@ -40,6 +40,35 @@ sched-long: $(LINT_DIR)/icg_stand_in.sv
 	fi; \
 	echo "PASS sched-long: queue 13 idle for 100,000 cycles, every share within its quantum"
 
-.PHONY: reset-x scan-flush-port scan-flush-top sched-long
+# POWER-UP SEEDS
+# The bench's power-up run holds six receive clocks still through the core
+# reset, with every register of the RTL at a random start. CI runs one seed.
+# This run, outside CI, builds the same bench and runs 60 seeds, 8 at a time,
+# and fails if any run fails or gives no verdict. Another elastic buffer can
+# be named for a trial (POWERUP_ELASTIC).
+POWERUP_BUILD := $(CHECKS_BUILD)/powerup_seeds
+POWERUP_SEEDS := $(shell seq 1 60)
+POWERUP_ELASTIC ?= rtl/ibuf_elastic.sv
+POWERUP_RTL := $(filter-out rtl/ibuf_elastic.sv,$(RTL_FILES)) $(POWERUP_ELASTIC)
+
+powerup-seeds: $(LINT_DIR)/icg_stand_in.sv
+	rm -rf $(POWERUP_BUILD)
+	mkdir -p $(POWERUP_BUILD)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module ibuf_tb \
+	  -j 4 -Mdir $(POWERUP_BUILD)/obj $(POWERUP_RTL) model/ibuf_model_pkg.sv tb/ibuf_tb.sv \
+	  tb/fakeram_256x128.v $(LINT_DIR)/icg_stand_in.sv > $(POWERUP_BUILD)/build.log 2>&1 || \
+	  { tail -20 $(POWERUP_BUILD)/build.log; exit 1; }
+	@printf '%s\n' $(POWERUP_SEEDS) | xargs -P 8 -I{} sh -c \
+	  '$(POWERUP_BUILD)/obj/Vibuf_tb +test=powerup +verilator+rand+reset+2 +verilator+seed+{} +period_ns=1.0 \
+	  > $(POWERUP_BUILD)/seed_{}.log 2>&1; echo $$? > $(POWERUP_BUILD)/seed_{}.code'
+	@failed=""; for seed in $(POWERUP_SEEDS); do \
+	  log=$(POWERUP_BUILD)/seed_$$seed.log; \
+	  if [ "$$(cat $(POWERUP_BUILD)/seed_$$seed.code)" != 0 ] || ! grep -q -x 'BENCH PASS' $$log || \
+	    grep -q -E 'BENCH FAIL|Assertion failed|%Error' $$log; then failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL powerup-seeds: seeds$$failed, logs in $(POWERUP_BUILD)"; exit 1; fi; \
+	echo "PASS powerup-seeds: $(words $(POWERUP_SEEDS)) random starts, no counter moved on a stopped port"
+
+.PHONY: reset-x scan-flush-port scan-flush-top sched-long powerup-seeds
 
 .DEFAULT_GOAL := $(CHECKS_GOAL)

@@ -60,14 +60,21 @@ module ibuf_bank
   end
 
   // ASSERTIONS
-  // The checks start once a reset has acted, because registers power up at random in gate-level runs.
+  // The checks start once a reset has acted, because registers power up at random in
+  // gate-level runs. The reset pipeline also starts at random, so a reset counts only once
+  // it has been seen low in four cycles in a row.
   /* verilator lint_off PROCASSINIT */
-  logic checks_on = 1'b0;
+  logic [2:0] reset_cycles = '0;
+  logic       checks_on = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles == 3'd3) begin
       checks_on <= 1'b1;
+    end else begin
+      reset_cycles <= reset_cycles + 3'd1;
     end
   end
 

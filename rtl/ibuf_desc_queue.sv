@@ -131,16 +131,23 @@ module ibuf_desc_queue
 
   // ASSERTIONS
   // From a random start the counts hold any value until the first reset, so the checks
-  // wait for it. The flag drives nothing.
-  logic reset_seen;
+  // wait for it. The reset pipeline also starts at random, so a reset counts only once it
+  // has been seen low in four cycles in a row. The flags drive nothing.
+  logic [2:0] reset_cycles;
+  logic       reset_seen;
 
   initial begin
+    reset_cycles = '0;
     reset_seen = 1'b0;
   end
 
   always @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (core_reset_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles == 3'd3) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_cycles <= reset_cycles + 3'd1;
     end
   end
 

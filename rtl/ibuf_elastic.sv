@@ -196,20 +196,25 @@ module ibuf_elastic
 
   // ASSERTIONS
   // From a random start the pointers and synchronizers hold any value until a flush
-  // handshake has completed after a core reset, so the checks wait for that. The flags
-  // drive nothing.
-  logic core_reset_seen;
-  logic checks_on;
+  // handshake has completed after a core reset, so the checks wait for that. The reset
+  // pipeline also starts at random, so a reset counts only once it has been seen low in
+  // four cycles in a row. The flags drive nothing.
+  logic [2:0] core_reset_cycles;
+  logic       checks_on;
 
   initial begin
-    core_reset_seen = 1'b0;
+    core_reset_cycles = '0;
     checks_on = 1'b0;
   end
 
   always @(posedge core_clk) begin
     if (!core_reset_n) begin
-      core_reset_seen <= 1'b1;
-    end else if (core_reset_seen && core_flush) begin
+      if (core_reset_cycles != 3'd4) begin
+        core_reset_cycles <= core_reset_cycles + 3'd1;
+      end
+    end else if (core_reset_cycles != 3'd4) begin
+      core_reset_cycles <= '0;
+    end else if (core_flush) begin
       checks_on <= 1'b1;
     end
   end

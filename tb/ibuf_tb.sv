@@ -94,6 +94,7 @@ module ibuf_tb;
   slot_checker scoreboard = new();
   string test_name = "workload";
   int queue_idle_cycles = 3000;            // idle time of queue 13 in test_sched
+  int runt_rounds = 10;                    // rounds of three-word runts in test_runts
   int unsigned seed = 1;
   enable_state_t enable_state = ENABLE_OFF;
   bit monitor_on;
@@ -147,6 +148,7 @@ module ibuf_tb;
   bit sof_after_core_reset [NUM_PORTS];
   bit core_seen_high [NUM_PORTS];
   int frames_sent [NUM_PORTS];
+  bit rx_clock_stopped [NUM_PORTS] = '{default: 1'b0};
 
   semaphore apb_lock = new(1);
 
@@ -161,6 +163,11 @@ module ibuf_tb;
       rx_clk[p] = 1'b0;
       #(0.17 + 0.29 * p);
       forever begin
+        // A clock that starts again keeps its edges off the core clock's
+        if (rx_clock_stopped[p]) begin
+          wait (!rx_clock_stopped[p]);
+          #(0.31);
+        end
         rx_clk[p] = 1'b1;
         #(RX_HIGH_NS);
         rx_clk[p] = 1'b0;
@@ -559,7 +566,8 @@ module ibuf_tb;
     core_rst_n = 1'b0;
     presetn = 1'b0;
     wait_cycles(20);
-    for (int p = 0; p < NUM_PORTS; p++) rx_rst_n[p] <= 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (!rx_clock_stopped[p]) rx_rst_n[p] <= 1'b1;
     @(posedge pclk);
     presetn <= 1'b1;
     @(posedge core_clk);
@@ -1476,13 +1484,178 @@ module ibuf_tb;
     wait_ports_idle();
   endtask
 
+  // TEST: RECEIVE CLOCKS STOPPED FROM POWER-UP
+  // Run with +verilator+rand+reset+2: from a start of zeros the elastic buffers of the stopped
+  // ports look flushed and empty, and a fault that pops power-up words stays hidden.
+  localparam int STOPPED_PORTS [6] = '{0, 1, 2, 4, 5, 6};
+  localparam int RUNNING_PORTS [2] = '{3, 7};
+
+  task automatic expect_port_silent(int p, string when);
+    expect_reg(port_reg(p, PREG_RING_FILL), 0, $sformatf("port %0d RING_FILL %s", p, when));
+    expect_reg(port_reg(p, PREG_QUEUE_FILL), 0, $sformatf("port %0d QUEUE_FILL %s", p, when));
+    for (int k = 0; k < NUM_COUNTERS; k++)
+      expect_reg(port_reg(p, COUNTER_INDEX[k]), 0, $sformatf("port %0d %s %s", p, COUNTER_NAME[k], when));
+  endtask
+
+  task automatic test_powerup();
+    enable_block();
+    foreach (RUNNING_PORTS[i]) begin
+      min_length[RUNNING_PORTS[i]] = 64;
+      max_length[RUNNING_PORTS[i]] = 160;
+      auto_traffic[RUNNING_PORTS[i]] = 1'b1;
+    end
+    wait_cycles(800);
+    foreach (STOPPED_PORTS[i]) expect_port_silent(STOPPED_PORTS[i], "with its receive clock stopped since power-up");
+
+    // Stopped clocks start one by one, each under a receive reset, with rx_valid low
+    foreach (STOPPED_PORTS[i]) begin
+      int p = STOPPED_PORTS[i];
+      rx_reset_cycles[p] = 2 + $urandom_range(58);
+      $display("port %0d receive clock starts at %0t with %0d cycles of receive reset", p, $time, rx_reset_cycles[p]);
+      rx_clock_stopped[p] = 1'b0;
+      wait_cycles(1 + $urandom_range(40));
+    end
+    foreach (STOPPED_PORTS[i])
+      while (rx_reset_cycles[STOPPED_PORTS[i]] != 0) @(posedge core_clk);
+    wait_cycles(600);
+    foreach (STOPPED_PORTS[i]) expect_port_silent(STOPPED_PORTS[i], "after its receive clock started");
+    wait_ports_idle();
+
+    // Traffic on every port
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int i = 0; i < 6; i++) send(p, class_frame(p, 64 + 23 * i, (p + i) % 2 == 1));
+    wait_ports_idle();
+  endtask
+
+  // TEST: RUNTS BACK TO BACK
+  localparam int RUNTS = 300;
+
+  task automatic check_runt_counts(string phase, int sent, output longint unsigned values [NUM_COUNTERS]);
+    read_counters(0, values);
+    $display("%s: RX_FRAMES %0d, RUNT_FRAMES %0d of %0d runts, ERROR_FRAMES %0d, DROP_LOW %0d, DROP_HIGH %0d",
+             phase, values[COUNT_RX], values[COUNT_RUNT], sent, values[COUNT_ERROR], values[COUNT_DROP_LOW], values[COUNT_DROP_HIGH]);
+    if (values[COUNT_ERROR] != 0) fail($sformatf("%s: ERROR_FRAMES is %0d with no errored or cut frame", phase, values[COUNT_ERROR]));
+    scoreboard.ports[0].check_counters(values);
+  endtask
+
+  task automatic test_runts();
+    frame long_frame;
+    longint unsigned values [NUM_COUNTERS];
+
+    gap_min[0] = 0;
+    gap_max[0] = 0;
+
+    // One-word runts on consecutive receive cycles, then a 200-byte frame in the next cycle
+    enable_block();
+    for (int i = 0; i < RUNTS; i++) send(0, new_frame(0, 1 + $urandom_range(15), 1'b0, 0, 1'b0));
+    long_frame = class_frame(0, 200, 1'b0);
+    send(0, long_frame);
+    wait_ports_idle();
+    wait_quiet(50, 5000);
+    check_runt_counts("one-word runts", RUNTS, values);
+    if (values[COUNT_RUNT] != RUNTS) fail($sformatf("RUNT_FRAMES counted %0d of %0d one-word runts", values[COUNT_RUNT], RUNTS));
+    if (!long_frame.delivered) fail("the 200-byte frame after the one-word runts was not sent");
+
+    // Three-word runts back to back while four long frames held by the downstream are read out.
+    // Runts that meet a ring still above its threshold are dropped at admission, which the model allows.
+    core_reset(3);
+    set_ring_split(0, 128);
+    set_threshold(0, CLASS_LOW, 258);
+    enable_block();
+    for (int round = 0; round < runt_rounds; round++) begin
+      ds_mode = DS_STALL;
+      for (int i = 0; i < 3; i++) send(0, class_frame(0, MAX_FRAME_BYTES, 1'b0));
+      send(0, class_frame(0, MAX_FRAME_BYTES, 1'b1));
+      wait_ports_idle();
+      wait_cycles(200);
+      for (int i = 0; i < RUNTS; i++) send(0, class_frame(0, 33 + $urandom_range(15), 1'($urandom)));
+      do @(posedge rx_clk[0]); while (tx_current[0] == null);
+      ds_mode = DS_DRAIN;
+      wait_ports_idle();
+      wait_quiet(50, 5000);
+    end
+    check_runt_counts($sformatf("three-word runts, %0d rounds", runt_rounds), runt_rounds * RUNTS, values);
+  endtask
+
+  // TEST: APB READ ACROSS A SHORT CORE RESET
+  // SLOT_COUNT is written with mostly ones before each read, so a mix of it and its reset value shows.
+  // A read carried out after the reset must send its acknowledge back through the two-flop
+  // synchronizer, so its reset value cannot reach pready before the fourth pclk edge after the reset.
+  localparam int APB_RESET_OFFSETS = 61;
+  localparam int REPLY_EDGES = 4;
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    logic [31:0] written;
+    bit error;
+    realtime setup_time;
+    realtime fall_time;
+    realtime rise_time;
+    realtime done_time;
+    int edges;
+    int served_before = 0;
+    int served_after = 0;
+    int refused = 0;
+
+    for (int offset = 0; offset < APB_RESET_OFFSETS; offset++) begin
+      written = 32'hFFFF_FF00 | 32'(offset);
+      reg_write(REG_SLOT_COUNT, written);
+      wait_cycles(20);
+
+      fork
+        begin
+          apb_access(1'b0, REG_SLOT_COUNT, '0, data, error);
+          done_time = $realtime;
+        end
+        begin
+          @(posedge psel);
+          setup_time = $realtime + 2 * PCLK_HALF_NS;
+          repeat (offset + 1) @(posedge core_clk);
+          core_rst_n <= 1'b0;
+          fall_time = $realtime;
+          enable_state = ENABLE_OFF;
+          credit_tracking = 1'b0;
+          repeat (2) @(posedge core_clk);
+          core_rst_n <= 1'b1;
+          rise_time = $realtime;
+        end
+      join
+
+      edges = done_time > rise_time ? int'($ceil((done_time - rise_time) / (2 * PCLK_HALF_NS))) : 0;
+      if (error) begin
+        refused++;
+        if (setup_time < fall_time || setup_time > rise_time + 4 * core_period + 6 * PCLK_HALF_NS)
+          fail($sformatf("offset %0d ns: read started at %0t, outside the core reset from %0t to %0t, completed with pslverr",
+                         offset, setup_time, fall_time, rise_time));
+      end else if (data == written) begin
+        served_before++;
+      end else if (data == 0) begin
+        served_after++;
+        if (edges < REPLY_EDGES)
+          fail($sformatf("offset %0d ns: read returned the reset value %0d pclk edges after the reset ended, before its acknowledge could cross",
+                         offset, edges));
+      end else begin
+        fail($sformatf("offset %0d ns: read returned %08h, neither %08h from before the reset nor its reset value 0",
+                       offset, data, written));
+      end
+
+      wait_cycles(RESET_SETTLE_CYCLES);
+      wait_apb_sees_core();
+      settle_core_reset();
+      expect_reg(REG_SLOT_COUNT, 0, $sformatf("SLOT_COUNT after the reset at offset %0d ns", offset));
+    end
+    $display("reads across a short core reset: %0d served before it, %0d after it, %0d refused", served_before, served_after, refused);
+  endtask
+
   // RUN
   initial begin
     $timeformat(-9, 0, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("queue_idle_cycles=%d", queue_idle_cycles));
+    void'($value$plusargs("runt_rounds=%d", runt_rounds));
     void'($urandom(seed));
+    if (test_name == "powerup") foreach (STOPPED_PORTS[i]) rx_clock_stopped[STOPPED_PORTS[i]] = 1'b1;
     foreach (quantum_shadow[q]) quantum_shadow[q] = QUANTUM_RESET;
     for (int p = 0; p < NUM_PORTS; p++) begin
       min_length[p] = 64;
@@ -1501,6 +1674,9 @@ module ibuf_tb;
       "resets": test_resets();
       "registers": test_registers();
       "sched": test_sched();
+      "powerup": test_powerup();
+      "runts": test_runts();
+      "apb_reset": test_apb_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
