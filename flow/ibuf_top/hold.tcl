@@ -19,10 +19,10 @@ report_stage hold_before
 # ENDPOINTS UNDER THE MARGIN
 # The same rule as the repair stage's: a margin of 8 ps, since paths into the
 # partitions read some 5 ps better on their views than in flat timing of the
-# hierarchy. Paths that start in a partition get 18 ps, because flat timing of
-# run make-signoff-2 read the partitions' outputs into the packer's head
-# registers at FF 8 ps or more below this stage's figure on the views (-1.7 ps
-# flat). A BUFx2 at its load gives at least 9 ps of hold at FF and 16 ps at SS,
+# hierarchy. Paths that start or end in a partition get 18 ps, because flat
+# timing of run make-signoff-2 read such paths at FF 8 ps or more below this
+# stage's figure on the views (-1.7 ps flat into the packer's head registers,
+# -0.7 ps into a partition's configuration address). A BUFx2 at its load gives at least 9 ps of hold at FF and 16 ps at SS,
 # and costs at most 20 ps of setup at SS. A chain is cut short where it would
 # take setup under 10 ps. Both modes are timed at once, with scan_en free.
 set hold_margin 8
@@ -36,8 +36,10 @@ foreach corner $corners {
   set found {}
   foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin_partition \
       -group_path_count 40000 -endpoint_path_count 4] {
-    set start [get_property [get_property $path_end startpoint] full_name]
-    set margin [expr {[string match u_port*/* $start] ? $hold_margin_partition : $hold_margin}]
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    set boundary [expr {[string match u_port*/* $start] || [string match u_port*/* $end]}]
+    set margin [expr {$boundary ? $hold_margin_partition : $hold_margin}]
     lappend found [get_property $path_end endpoint] [get_property $path_end slack] $margin
   }
   foreach {pin slack margin} $found {
