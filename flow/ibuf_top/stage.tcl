@@ -79,6 +79,9 @@ proc partition_names {} {
 proc report_insertion {} {
   set lines {}
   foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
     set name [get_name $clock]
     lassign [::clock_arrival::measure $name] name pins means
     foreach corner $::corners {
