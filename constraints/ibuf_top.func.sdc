@@ -42,10 +42,12 @@ set_timing_derate -late -cell_check 1.10 $sram
 # receive registers, and those lie in the partition, which the top sees only
 # through its timing view. Each port's inputs are therefore timed against a
 # virtual clock whose source latency is that mean arrival: the top's own
-# arrival at the partition's rx_clk pin plus the partition's mean insertion,
-# which the partition's view step writes for each corner. Flat timing of the
-# hierarchy sees the registers and takes their mean directly. A session with
-# several corners takes the slow one's figure.
+# arrival at the partition's rx_clk pin plus the partition's mean insertion.
+# The partition's view step writes that insertion for each corner at a few
+# transitions at the pin, and it is interpolated here at the pin's transition
+# (held to the measured range). Flat timing of the hierarchy sees the
+# registers and takes their mean directly. A session with several corners
+# takes the slow one's figure.
 source /opt/signoff/sdc.tcl
 
 if {[info exists ::env(SIGNOFF_ROLE)]} {
@@ -74,7 +76,18 @@ foreach port {0 1 2 3 4 5 6 7} {
       set pin_arrival [sta::time_sta_ui [expr {[dict exists $by_corner $mac_corner] ? \
         [dict get $by_corner $mac_corner] : [lindex [dict values $by_corner] 0]}]]
     }
-    set mac_arrival [expr {$pin_arrival + $partition_rx_mean}]
+    set points $partition_rx_means
+    set pin_slew [get_property $rx_pin slew_max_rise]
+    set pin_slew [expr {min(max($pin_slew, [lindex $points 0]), [lindex $points end-1])}]
+    set inside [lindex $points end]
+    for {set index 0} {$index + 3 < [llength $points]} {incr index 2} {
+      lassign [lrange $points $index [expr {$index + 3}]] low low_mean high high_mean
+      if {$pin_slew <= $high} {
+        set inside [expr {$low_mean + ($high_mean - $low_mean) * ($pin_slew - $low) / double($high - $low)}]
+        break
+      }
+    }
+    set mac_arrival [expr {$pin_arrival + $inside}]
   }
   create_clock -name rx${port}_mac_clk -period 2559.7
   set_clock_uncertainty -setup 77 [get_clocks rx${port}_mac_clk]

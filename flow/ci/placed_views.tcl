@@ -14,5 +14,5 @@ write_timing_model -library_name ibuf_port_$corner -cell_name ibuf_port $out_dir
 
 # The receive clock's mean arrival for the top's constraints, 0 before the tree.
 set channel [open $out_dir/ibuf_port_${corner}_clocks.tcl w]
-puts $channel "set partition_rx_mean 0.0"
+puts $channel "set partition_rx_means {0 0.0 150 0.0}"
 close $channel

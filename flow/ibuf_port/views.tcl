@@ -18,12 +18,19 @@ write_timing_model -library_name ibuf_port_$corner -cell_name ibuf_port \
 
 # RECEIVE CLOCK ARRIVAL
 # The MAC inputs' budget counts from the receive clock's mean arrival at this
-# block's registers, which the timing model does not give. The top's
-# constraints read it from this file, in ps from the rx_clk pin.
-set rx_mean [mean_clock_arrival rx_clk]
-if {$rx_mean <= 0} {
-  utl::error FLW 701 "rx_clk has no mean arrival at the $corner corner"
+# block's registers, which the timing model does not give. That arrival grows
+# with the transition at the rx_clk pin, so it is measured at a few
+# transitions, and the top's constraints interpolate at the transition that
+# the top's tree gives the pin. Figures are in ps from the rx_clk pin.
+set rx_means {}
+foreach transition {0 25 50 100 150} {
+  set_input_transition $transition [get_ports rx_clk]
+  set rx_mean [mean_clock_arrival rx_clk]
+  if {$rx_mean <= 0} {
+    utl::error FLW 701 "rx_clk has no mean arrival at the $corner corner"
+  }
+  lappend rx_means $transition [format %.2f $rx_mean]
 }
 set channel [open $build_dir/views/ibuf_port_${corner}_clocks.tcl w]
-puts $channel [format "set partition_rx_mean %.2f" $rx_mean]
+puts $channel "set partition_rx_means {$rx_means}"
 close $channel

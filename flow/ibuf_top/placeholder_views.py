@@ -221,7 +221,7 @@ def main():
     write_lef(output / "ibuf_port.lef", ports)
     for corner in CORNERS:
         write_liberty(output / f"ibuf_port_{corner}.lib", corner, ports)
-        (output / f"ibuf_port_{corner}_clocks.tcl").write_text("set partition_rx_mean 0.0\n")
+        (output / f"ibuf_port_{corner}_clocks.tcl").write_text("set partition_rx_means {0 0.0 150 0.0}\n")
     (output / "ibuf_top.func.sdc").write_text(SDC)
 
 
