@@ -67,12 +67,12 @@ reason = "asynchronous at the pin and synchronized in u_rx_reset_sync"
 scheme = "synchroniser"
 from = ["u_elastic*"]
 to = ["u_elastic*u_write_pointer_sync*stage1", "u_elastic*u_read_pointer_sync*stage1"]
-gated_by = ["u_elastic*rx_clear", "u_elastic*core_request"]
+gated_by = ["u_elastic*rx_clear", "u_elastic*core_clear"]
 reason = "Gray pointers of the elastic buffer, named by their synchronizers because synthesis may merge the top Gray bit into the binary pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic*rx_request", "u_elastic*rx_flushed", "u_elastic*core_request", "u_elastic*core_flush_request"]
+from = ["u_elastic*rx_request", "u_elastic*rx_flushed", "u_elastic*core_clear", "u_elastic*core_flush_request"]
 reason = "level handshake that resets both sides of the elastic buffer"
 
 [[crossing]]
