@@ -34,6 +34,7 @@ top-cts-3            none        groute       +12.0 (groute)     0         -0.6 
 top-hold-1           ee41427     sign-off     +11.8 (sign-off)   0         -140.2 †  0          0          6,122 cells
 make-signoff-2       bd7d133     partition    +10.0 (sign-off)   0         +8.7      0          0          3,848 (62%)
 make-signoff-2 top   bd7d133     final        +8.6 (flow)        0         +6.3 FF   0          0 (route)  40,695 cells
+make-signoff-3       229aa83     partition    +11.9 (sign-off)   0         +8.6      0          0          3,854 (62%)
 ===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
 
 - ``port-synth-depth``: the partition at ``DESC_DEPTH`` 16, 32 and 48, see *Partition synthesis and descriptor queue depth*.
@@ -61,13 +62,15 @@ make-signoff-2 top   bd7d133     final        +8.6 (flow)        0         +6.3 
 - ``top-cts-3``: a trial of the tree stage that moves the early branch's upper buffers to the centre of their loads, judged at global route and not committed, see *Early branch roots moved to their loads' centre, judged at global route*. ``early_tap_0`` met the slew limit there, but core skew at SS rose to 107.6 ps with ``u_port4``'s clock pin early.
 - ``top-hold-1``: the slew stage with a repeater at the far end of the early branch's western half and the new hold stage (``make top-slew top-hold top-final``), then sign-off twice: the first run failed only on the stale pending row for the slew limit, which it asked to remove, and the second, with the row removed, gave SIGNOFF OPEN, 28 checks passed, with only the tool row open; see *Clock repeater and hold repair stage on the routed top*. † The tool row.
 - ``make-signoff-2``: ``make signoff`` from a clean checkout on the present flow. The partition, rebuilt from the frozen RTL, failed its first sign-off on one net over the slew limit and on shift-mode hold at five crossing flops, passed after the fix of commit f525e60 (SIGNOFF PASS, 25 checks), and the top reached its final layout (flow figures in the second row) but its sign-off had not ended when these rows were written, and flat timing failed on hold (-1.7 ps at FF, -13.9 ps in shift mode at SS), see *make signoff on the present flow, from a clean checkout*.
+- ``make-signoff-3``: ``make signoff`` from a clean checkout after the RTL repairs of commit f03b3f4 and the top's new MAC input constraints. The partition failed its first sign-off on two crossing names and the recorded count of excepted endpoints, and passed after commit 229aa83 (SIGNOFF PASS, 26 checks, recording run). The top reached detailed routing (setup +12.8 ps at SS and hold +10.0 ps at FF at global route, flow timing) when these rows were written. See *make signoff after the three RTL repairs*.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.
 The scan flush was seen to fail on netlist copies with one scan input cut, one flop moved to the other clock tree, and one scan enable tied low.
 Flat timing's annotation check was seen to fail on a copy of the top's slow SPEF with one loaded net removed (run ``top-route-2``).
 The long scheduling run (``make sched-long``) was seen to fail on a copy of the packer whose refill has no cap, on ``a_deficit_cap`` at 1.0 us. With the three deficit assertions also removed, that copy passed it, so its share check alone does not see a missing cap.
+The power-up seed sweep (``make powerup-seeds``) was seen to fail on 44 of its 60 random starts with the elastic buffer of commit 3d48c16.
 
-The RTL is frozen at commit ea29538. The partition was signed off on it on the layout of ``port-route-3`` and again on its clean rebuild in ``make-signoff-2``, and the tops of runs ``top-route-6`` to ``top-hold-1`` ran through sign-off on it.
-It follows the first freeze at commit b6eb367 by three changes to simulation checks only (commits 43e171b, 8c19d32 and ea29538), each for a failing gate-level run of the top.
+The RTL changed at commit f03b3f4 for three faults found in verification (the elastic buffer's reset handshake, the writer's store of a runt's end word and the APB crossing across a short core reset), and at commit a24cb26 in its assertion guards only.
+Runs up to ``make-signoff-2`` were built on the RTL before f03b3f4. It had been frozen at commit ea29538, after the first freeze at commit b6eb367 and three changes to simulation checks only (commits 43e171b, 8c19d32 and ea29538), each for a failing gate-level run of the top.
 The layout of ``port-route-3`` was built from the netlist of commit 8c19d32, since ea29538 changes that netlist's cell names and not its logic. Run ``make-signoff-2`` built the partition from the netlist of ea29538.
