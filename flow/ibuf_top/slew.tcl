@@ -57,6 +57,11 @@ foreach line [split $report "\n"] {
   }
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq ""} {
+    # A partition's bus pin keeps its bit index as bus syntax, not as part of
+    # an escaped name (u_port3/cfg_addr[1] in run make-signoff-3).
+    set pin [get_pins -quiet $name]
+  }
+  if {$pin eq ""} {
     utl::error FLW 520 "no pin $name from the slew report"
   }
   set net [[sta::sta_to_db_pin $pin] getNet]
