@@ -2,7 +2,7 @@ make signoff after the three RTL repairs
 ========================================
 
 Run ``make-signoff-3``: ``make signoff`` in a fresh clone with an empty build folder, twelve threads for both flows, ``-j 3`` for the partition's sign-off beside the top's flow and ``-j 12`` for the top's.
-It was started from commit a24cb26 and fast-forwarded while it stood in stages that the new commits did not touch: to c1283b6 and b247347 (the top's hold stage and insertion report) during the partition's route, and to c813427 before the top's floorplan, after the partition's views changed (below).
+It was started from commit a24cb26. The clone was fast-forwarded to c1283b6 and b247347 during the partition's route (the top's hold stage and insertion report), stopped in the top's clock tree stage and started again at c813427, fast-forwarded to 229aa83 and c20111d for the partition's configuration and record, and started again at 888010b after the top's slew stage stopped (both below).
 Every stage reruns when the digest of its inputs changes, so the run is the one that a clean checkout of the last commit gives.
 
 What changed
@@ -34,3 +34,50 @@ Its first sign-off (signoff 1.6d, inside ``make signoff``) passed 25 checks and 
 
 The core side's clear flop is named ``core_clear`` in the netlist, after the output that it drives, so the configuration now names it so (commit 229aa83).
 The three excepted endpoints fewer are the synchronizer ``u_rx_clear_sync``, which the new handshake no longer has.
+
+``signoff run signoff/ibuf_port.toml -j 3 --record`` on that layout then gave SIGNOFF PASS with 26 checks, and the recorded figures were committed in c20111d.
+
+==============================  ====================  ====================
+Partition                       ``make-signoff-2``    ``make-signoff-3``
+==============================  ====================  ====================
+Setup, SS                       +10.0 ps              +11.9 ps
+Hold, functional, FF            +9.0 ps               +10.0 ps
+Hold, shift, FF                 +8.7 ps               +8.6 ps
+Static drop                     0.22%                 0.22%
+Power                           3.15 mW               3.16 mW
+Cells at synthesis              22,235                22,266
+Cell area                       3,848.2 um2           3,853.7 um2
+Utilization                     58.1%                 58.2%
+SLVT share                      0.1%                  0.1% (12 cells)
+Hold buffers                    5 cells (0.01%)       1 cell (0.00%)
+==============================  ====================  ====================
+
+The partition's target scripts and the scan flush of its final netlist pass on this layout.
+Its receive tree's mean insertion, which the view step now writes for the top, is 204.3 ps at SS, 151.9 ps at TT and 122.2 ps at FF with an ideal transition at the pin, and 139.1 ps at FF with 150 ps.
+
+Top
+---
+
+The run was stopped once, in the top's clock tree stage, when the partition's view step changed to write the receive insertion at five pin transitions, and started again at commit c813427. The partition's stages up to its final layout stood, and its views and the top's stages ran again.
+
+On the top's clock-tree database the MAC inputs' worst hold with the new constraints is +118.3 ps at SS and +87.2 ps at FF (flow parasitics, one corner a session), where the die-pin reference of the old constraints had given -140.2 ps at SS at sign-off.
+The launch there is the virtual clock's 151.0 ps at FF (24.8 ps to the partition pin and 126.2 ps inside), and the partition's view asks for 126.0 ps of hold after the pin.
+
+=================  ==============================  ==============================
+Stage              ``make-signoff-2``              ``make-signoff-3``
+=================  ==============================  ==============================
+global route       setup +9.7, hold +6.6 (FF),     setup +12.8, hold +10.0 (FF),
+                   skew 94.8                       skew 102.2
+routed             setup -32.4 (TNS -120.2),       setup -24.9 (TNS -56.9),
+                   hold -14.0 (FF)                 hold -15.5 (SS), -13.7 (FF)
+repair and swaps   setup +5.7, hold -15.3 (FF),    setup +11.8, hold +7.5 (SS),
+                   skew 120.2                      -0.6 (FF), skew 104.0
+=================  ==============================  ==============================
+
+Figures are the stages' own reports in ps, at SS unless marked, with the partitions' views. The skew is the flow's, which reads the partitions' insertion from their views.
+
+The slew stage then stopped on its first run::
+
+    [ERROR FLW-0520] no pin u_port3/cfg_addr[1] from the slew report
+
+A partition input was over the slew limit, and the stage looked its pin up by the escaped name that serves the top's own cells. A partition's bus pin keeps its index as bus syntax, so the stage now tries that name too (commit 888010b), and ``make signoff`` was started again from the slew stage.
