@@ -72,6 +72,8 @@ routed             setup -32.4 (TNS -120.2),       setup -24.9 (TNS -56.9),
                    hold -14.0 (FF)                 hold -15.5 (SS), -13.7 (FF)
 repair and swaps   setup +5.7, hold -15.3 (FF),    setup +11.8, hold +7.5 (SS),
                    skew 120.2                      -0.6 (FF), skew 104.0
+slew stage         setup +4.2, hold -3.8 (SS) and  setup +12.1, hold +7.0 (SS) and
+                   -15.2 (FF), skew 101.2          -0.7 (FF), skew 104.1
 =================  ==============================  ==============================
 
 Figures are the stages' own reports in ps, at SS unless marked, with the partitions' views. The skew is the flow's, which reads the partitions' insertion from their views.
@@ -81,3 +83,6 @@ The slew stage then stopped on its first run::
     [ERROR FLW-0520] no pin u_port3/cfg_addr[1] from the slew report
 
 A partition input was over the slew limit, and the stage looked its pin up by the escaped name that serves the top's own cells. A partition's bus pin keeps its index as bus syntax, so the stage now tries that name too (commit 888010b), and ``make signoff`` was started again from the slew stage.
+
+On its second run the slew stage put 34 repeaters on the 11 signal nets over its 300 ps working limit, took the tree's spacing rule off 68 nets, and routed them and their neighbours' nets again with no violation left.
+The top was in its hold stage when this record was written, so this run has no top sign-off, flat timing of the hierarchy, reset check on the new netlist, scan flush of the hierarchy or top target scripts yet. Running ``make signoff`` in the same clone again reruns only what is left.

@@ -33,7 +33,7 @@ The RTL changed at commit f03b3f4 for three faults found in verification: a port
 
 The partition `ibuf_port` is signed off on the repaired RTL. `signoff run signoff/ibuf_port.toml --record` gave SIGNOFF PASS (signoff 1.6d, 26 checks) on the files of commit 229aa83 and the layout of run `make-signoff-3`, which rebuilt both levels from a clean checkout. Its first sign-off inside `make signoff` failed on two names in the crossing list and on the recorded count of excepted endpoints, both fixed in 229aa83 (see *Runs*). Its target scripts and the scan flush of its final netlist pass.
 
-The top `ibuf_top` is not signed off, and no top of the repaired RTL has been through sign-off yet. Run `make-signoff-3` built its layout on the repaired RTL and the new constraints through routing, the repair stage and threshold swaps, where the flow's timing gave setup +11.8 ps at SS and hold +7.5 ps at SS and -0.6 ps at FF ahead of the slew and hold stages. The run was in its slew stage when this README was written, so that top has no final layout, sign-off or flat timing yet.
+The top `ibuf_top` is not signed off, and no top of the repaired RTL has been through sign-off yet. Run `make-signoff-3` built its layout on the repaired RTL and the new constraints through routing, the repair stage, threshold swaps and the slew stage, where the flow's timing gave setup +12.1 ps at SS and hold +7.0 ps at SS and -0.7 ps at FF ahead of the hold stage. The run was in its hold stage when this README was written, so that top has no final layout, sign-off or flat timing yet.
 
 The sign-off of record of the top is that of run `top-hold-1`, on the RTL before f03b3f4. It gave SIGNOFF OPEN with 28 checks passed, and its one open check, slack, stood under a pending row that covered every functional hold item of the top. That sign-off therefore did not judge the top's functional hold. Flat timing of the hierarchy gave +8.5 ps at SS and +0.5 ps at FF on that layout, and -1.7 ps at FF on the top of run `make-signoff-2`.
 
