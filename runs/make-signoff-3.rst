@@ -85,4 +85,4 @@ The slew stage then stopped on its first run::
 A partition input was over the slew limit, and the stage looked its pin up by the escaped name that serves the top's own cells. A partition's bus pin keeps its index as bus syntax, so the stage now tries that name too (commit 888010b), and ``make signoff`` was started again from the slew stage.
 
 On its second run the slew stage put 34 repeaters on the 11 signal nets over its 300 ps working limit, took the tree's spacing rule off 68 nets, and routed them and their neighbours' nets again with no violation left.
-The top was in its hold stage when this record was written, so this run has no top sign-off, flat timing of the hierarchy, reset check on the new netlist, scan flush of the hierarchy or top target scripts yet. Running ``make signoff`` in the same clone again reruns only what is left.
+The hold stage planned 111 delay buffers at 108 endpoints under its margins (8 ps, and 18 ps on paths that start or end in a partition), none cut short by setup, and was routing them when this record was written. So this run has no top sign-off, flat timing of the hierarchy, reset check on the new netlist, scan flush of the hierarchy or top target scripts yet. Running ``make signoff`` in the same clone again reruns only what is left.
