@@ -208,14 +208,71 @@ $(TOP_BUILD)/hold.odb: $(TOP_BUILD)/hold.sig
 	$(call TOP_OPENROAD,hold)
 	head -5 $(TOP_BUILD)/reports/hold.rpt
 
-# FILL, OUTPUTS AND PARASITICS
+# LAST REPAIRS ON THE ROUTED LAYOUT
+# The clock stage puts repeaters on clock pins over the slew limit at TT and
+# moves trunk buffers that stand at a row's end onto their rail's first via.
+# Then twelve single-thread sessions, each mode and corner alone on the views
+# and flat on the partitions' final netlists, list the hold endpoints under
+# the margin, and the repair session puts delay chains at their pins. A
+# session that fails stops the stage.
 TOP_CORNERS := slow typical fast
+TOP_HOLD_ECO_MARGIN := 4
+TOP_HOLD_ECO_DIR := $(TOP_BUILD)/hold_eco
+TOP_PORT_DIR := build/ibuf_port
+TOP_PORT_NETLISTS := $(TOP_PORT_DIR)/final.v $(foreach corner,$(TOP_CORNERS),$(TOP_PORT_DIR)/final_$(corner).spef)
+TOP_HOLD_ECO_RUN = DESIGN=ibuf_top THREADS=1 BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
+  PORT_VIEWS=$(TOP_PORT_VIEWS) TOP_FLOW=$(TOP_FLOW) PORT_DIR=$(TOP_PORT_DIR) CONSTRAINTS=constraints \
+  HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN)
+
+$(TOP_BUILD)/clock_eco.sig: $(TOP_BUILD)/hold.odb top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold.odb $(TOP_BUILD)/hold.spef \
+	  $(TOP_COMMON) $(TOP_FLOW)/clock_eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_TREE_SCRIPTS)
+
+$(TOP_BUILD)/clock_eco.odb: $(TOP_BUILD)/clock_eco.sig
+	$(call TOP_OPENROAD,clock_eco,CORNER=typical)
+
+$(TOP_BUILD)/hold_eco.sig: $(TOP_BUILD)/clock_eco.odb top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS) $(TOP_HOLD_ECO_MARGIN)" $(TOP_BUILD)/clock_eco.odb \
+	  $(TOP_BUILD)/clock_eco.spef $(TOP_COMMON) $(TOP_SHIFT_SDC) $(TOP_PORT_NETLISTS) scripts/flat_design.tcl \
+	  $(TOP_FLOW)/hold_eco_netlist.tcl $(TOP_FLOW)/hold_eco_views.tcl $(TOP_FLOW)/hold_eco_flat.tcl \
+	  $(TOP_FLOW)/hold_eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_TREE_SCRIPTS)
+
+$(TOP_BUILD)/hold_eco.odb: $(TOP_BUILD)/hold_eco.sig
+	rm -rf $(TOP_HOLD_ECO_DIR)
+	mkdir -p $(TOP_HOLD_ECO_DIR)
+	$(call TOP_OPENROAD,hold_eco_netlist)
+	@for mode in func shift; do \
+	  for corner in $(TOP_CORNERS); do \
+	    sdc=constraints/ibuf_top.$$mode.sdc; \
+	    ( $(TOP_HOLD_ECO_RUN) SDC_FILE=$$sdc TOP_SDC_FILE=$$sdc MODE=$$mode CORNER=$$corner \
+	      openroad -exit -no_init -no_splash -threads 1 $(TOP_FLOW)/hold_eco_views.tcl \
+	      > $(TOP_BUILD)/logs/hold_eco_views_$${mode}_$$corner.log 2>&1 || \
+	      echo views_$${mode}_$$corner >> $(TOP_HOLD_ECO_DIR)/failed ) & \
+	    ( $(TOP_HOLD_ECO_RUN) MODE=$$mode CORNER=$$corner \
+	      sta -no_init -no_splash -exit -threads 1 $(TOP_FLOW)/hold_eco_flat.tcl \
+	      > $(TOP_BUILD)/logs/hold_eco_flat_$${mode}_$$corner.log 2>&1 || \
+	      echo flat_$${mode}_$$corner >> $(TOP_HOLD_ECO_DIR)/failed ) & \
+	  done; \
+	done; \
+	wait; \
+	if [ -f $(TOP_HOLD_ECO_DIR)/failed ]; then \
+	  for session in $$(cat $(TOP_HOLD_ECO_DIR)/failed); do \
+	    echo "hold_eco: session $$session failed"; tail -20 $(TOP_BUILD)/logs/hold_eco_$$session.log; \
+	  done; \
+	  exit 1; \
+	fi
+	$(call TOP_OPENROAD,hold_eco,HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN))
+	head -5 $(TOP_BUILD)/reports/hold_eco.rpt
+
+# FILL, OUTPUTS AND PARASITICS
 TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
   $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
 
-$(TOP_BUILD)/final.sig: $(TOP_BUILD)/hold.odb top-force
+$(TOP_BUILD)/final.sig: $(TOP_BUILD)/hold_eco.odb top-force
 	$(top_require)
-	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold_eco.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
 
 $(TOP_FINAL) &: $(TOP_BUILD)/final.sig
 	$(call TOP_OPENROAD,final)
@@ -281,12 +338,14 @@ $(TOP_VIEW_DIR)/ibuf_top_%.lib: $(TOP_BUILD)/views.sig
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call TOP_OPENROAD,picture)
 
-.PHONY: top-cts top-groute top-route top-eco top-slew top-hold top-final top-views
+.PHONY: top-cts top-groute top-route top-eco top-slew top-hold top-clock-eco top-hold-eco top-final top-views
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/routed.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-slew: $(TOP_BUILD)/slew.odb
 top-hold: $(TOP_BUILD)/hold.odb
+top-clock-eco: $(TOP_BUILD)/clock_eco.odb
+top-hold-eco: $(TOP_BUILD)/hold_eco.odb
 top-final: $(TOP_FINAL) $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png $(TOP_HANDOFF)
 top-views: $(TOP_HANDOFF)

@@ -1,0 +1,25 @@
+# Hold endpoints of the routed top under the last repair's margin, read as
+# sign-off reads them: one corner and one mode a session, on the partitions'
+# views. The hold stage times both modes at once with scan_en free, which
+# leaves the shift-mode ports against a functional reference. In run
+# make-signoff-3 sign-off then found nbr_in[108] 4.5 ps short in shift mode at
+# SS, where the scan clock's mean arrival sets the budget.
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set corners [list $corner]
+source flow/scripts/setup.tcl
+source $::env(TOP_FLOW)/stage.tcl
+open_tree_design $build_dir/clock_eco.odb $build_dir/clock_eco.spef 1
+
+set margin $::env(HOLD_ECO_MARGIN)
+set found {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+  lappend found [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+}
+
+set channel [open $build_dir/hold_eco/views_${mode}_$corner.txt w]
+foreach {name slack} $found {
+  puts $channel [list pin $corner [format %.1f $slack] $name]
+}
+close $channel
+utl::info FLW 561 "[expr {[llength $found] / 2}] endpoints under $margin ps of hold, $mode mode at $corner"
