@@ -227,7 +227,7 @@ TOP_HOLD_ECO_RUN = DESIGN=ibuf_top THREADS=1 BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR
 $(TOP_BUILD)/clock_eco.sig: $(TOP_BUILD)/hold.odb top-force
 	$(top_require)
 	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold.odb $(TOP_BUILD)/hold.spef \
-	  $(TOP_COMMON) $(TOP_FLOW)/clock_eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_TREE_SCRIPTS)
+	  $(TOP_COMMON) $(TOP_FLOW)/clock_eco.tcl $(TOP_FLOW)/clock_sinks.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_TREE_SCRIPTS)
 
 $(TOP_BUILD)/clock_eco.odb: $(TOP_BUILD)/clock_eco.sig
 	$(call TOP_OPENROAD,clock_eco,CORNER=typical)
@@ -237,7 +237,7 @@ $(TOP_BUILD)/hold_eco.sig: $(TOP_BUILD)/clock_eco.odb top-force
 	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS) $(TOP_HOLD_ECO_MARGIN)" $(TOP_BUILD)/clock_eco.odb \
 	  $(TOP_BUILD)/clock_eco.spef $(TOP_COMMON) $(TOP_SHIFT_SDC) $(TOP_PORT_NETLISTS) scripts/flat_design.tcl \
 	  $(TOP_FLOW)/hold_eco_netlist.tcl $(TOP_FLOW)/hold_eco_views.tcl $(TOP_FLOW)/hold_eco_flat.tcl \
-	  $(TOP_FLOW)/hold_eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_TREE_SCRIPTS)
+	  $(TOP_FLOW)/hold_eco.tcl $(TOP_FLOW)/clock_sinks.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_TREE_SCRIPTS)
 
 $(TOP_BUILD)/hold_eco.odb: $(TOP_BUILD)/hold_eco.sig
 	rm -rf $(TOP_HOLD_ECO_DIR)

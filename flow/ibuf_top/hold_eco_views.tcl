@@ -23,3 +23,23 @@ foreach {name slack} $found {
 }
 close $channel
 utl::info FLW 561 "[expr {[llength $found] / 2}] endpoints under $margin ps of hold, $mode mode at $corner"
+
+# CLOCK-PIN SLEW
+# The typical session checks the clock stage's result against the
+# specification's 60 ps.
+if {$corner eq "typical" && $mode eq "func"} {
+  source $::env(TOP_FLOW)/clock_sinks.tcl
+  set worst 0
+  set worst_pin ""
+  foreach {net iterm slew} [clock_sinks] {
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {$worst > 60} {
+    utl::error FLW 584 [format "clock-pin slew %.1f ps at TT at %s, over 60 ps" $worst $worst_pin]
+  }
+  utl::info FLW 560 [format "worst clock-pin slew %.1f ps at TT, at %s" $worst $worst_pin]
+}
+
