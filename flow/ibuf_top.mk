@@ -211,13 +211,12 @@ $(TOP_BUILD)/hold.odb: $(TOP_BUILD)/hold.sig
 # LAST REPAIRS ON THE ROUTED LAYOUT
 # The clock stage puts repeaters on clock pins over the slew limit at TT and
 # moves trunk buffers that stand at a row's end onto their rail's first via.
-# Then twelve single-thread sessions, each mode and corner alone on the views
-# and flat on the partitions' final netlists, list the hold endpoints under
-# the margin, and the repair session puts delay chains at their pins. A
-# session that fails stops the stage.
+# Then, in each of two rounds, twelve single-thread sessions, each mode and
+# corner alone on the views and flat on the partitions' final netlists, list
+# the hold endpoints under the margin, and the repair session puts delay
+# chains at their pins. A session that fails stops the round.
 TOP_CORNERS := slow typical fast
 TOP_HOLD_ECO_MARGIN := 4
-TOP_HOLD_ECO_DIR := $(TOP_BUILD)/hold_eco
 TOP_PORT_DIR := build/ibuf_port
 TOP_PORT_NETLISTS := $(TOP_PORT_DIR)/final.v $(foreach corner,$(TOP_CORNERS),$(TOP_PORT_DIR)/final_$(corner).spef)
 TOP_HOLD_ECO_RUN = DESIGN=ibuf_top THREADS=1 BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
@@ -232,47 +231,57 @@ $(TOP_BUILD)/clock_eco.sig: $(TOP_BUILD)/hold.odb top-force
 $(TOP_BUILD)/clock_eco.odb: $(TOP_BUILD)/clock_eco.sig
 	$(call TOP_OPENROAD,clock_eco,CORNER=typical)
 
-$(TOP_BUILD)/hold_eco.sig: $(TOP_BUILD)/clock_eco.odb top-force
-	$(top_require)
-	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS) $(TOP_HOLD_ECO_MARGIN)" $(TOP_BUILD)/clock_eco.odb \
-	  $(TOP_BUILD)/clock_eco.spef $(TOP_COMMON) $(TOP_SHIFT_SDC) $(TOP_PORT_NETLISTS) scripts/flat_design.tcl \
-	  $(TOP_FLOW)/hold_eco_netlist.tcl $(TOP_FLOW)/hold_eco_views.tcl $(TOP_FLOW)/hold_eco_flat.tcl \
-	  $(TOP_FLOW)/hold_eco.tcl $(TOP_FLOW)/clock_sinks.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_TREE_SCRIPTS)
+# One round of hold repair: $(1) is the stage, $(2) the database it reads.
+TOP_HOLD_ECO_SCRIPTS := $(TOP_FLOW)/hold_eco_netlist.tcl $(TOP_FLOW)/hold_eco_views.tcl $(TOP_FLOW)/hold_eco_flat.tcl \
+  $(TOP_FLOW)/hold_eco.tcl $(TOP_FLOW)/clock_sinks.tcl $(TOP_FLOW)/eco_route.tcl scripts/flat_design.tcl
 
-$(TOP_BUILD)/hold_eco.odb: $(TOP_BUILD)/hold_eco.sig
-	rm -rf $(TOP_HOLD_ECO_DIR)
-	mkdir -p $(TOP_HOLD_ECO_DIR)
-	$(call TOP_OPENROAD,hold_eco_netlist)
+define top_hold_eco
+$(TOP_BUILD)/$(1).sig: $(TOP_BUILD)/$(2).odb top-force
+	$$(top_require)
+	$(TOP_SIGNATURE) $$@ --text "$(TOP_SETTINGS) $(TOP_HOLD_ECO_MARGIN)" $(TOP_BUILD)/$(2).odb \
+	  $(TOP_BUILD)/$(2).spef $(TOP_COMMON) $(TOP_SHIFT_SDC) $(TOP_PORT_NETLISTS) $(TOP_HOLD_ECO_SCRIPTS) $(TOP_TREE_SCRIPTS)
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sig
+	rm -rf $(TOP_BUILD)/$(1)
+	mkdir -p $(TOP_BUILD)/$(1)
+	$$(call TOP_OPENROAD,hold_eco_netlist,ECO_STAGE=$(1) ECO_INPUT=$(2))
 	@for mode in func shift; do \
 	  for corner in $(TOP_CORNERS); do \
-	    sdc=constraints/ibuf_top.$$mode.sdc; \
-	    ( $(TOP_HOLD_ECO_RUN) SDC_FILE=$$sdc TOP_SDC_FILE=$$sdc MODE=$$mode CORNER=$$corner \
-	      openroad -exit -no_init -no_splash -threads 1 $(TOP_FLOW)/hold_eco_views.tcl \
-	      > $(TOP_BUILD)/logs/hold_eco_views_$${mode}_$$corner.log 2>&1 || \
-	      echo views_$${mode}_$$corner >> $(TOP_HOLD_ECO_DIR)/failed ) & \
-	    ( $(TOP_HOLD_ECO_RUN) MODE=$$mode CORNER=$$corner \
+	    sdc=constraints/ibuf_top.$$$$mode.sdc; \
+	    ( $(TOP_HOLD_ECO_RUN) ECO_STAGE=$(1) ECO_INPUT=$(2) SDC_FILE=$$$$sdc TOP_SDC_FILE=$$$$sdc \
+	      MODE=$$$$mode CORNER=$$$$corner openroad -exit -no_init -no_splash -threads 1 $(TOP_FLOW)/hold_eco_views.tcl \
+	      > $(TOP_BUILD)/logs/$(1)_views_$$$${mode}_$$$$corner.log 2>&1 || \
+	      echo views_$$$${mode}_$$$$corner >> $(TOP_BUILD)/$(1)/failed ) & \
+	    ( $(TOP_HOLD_ECO_RUN) ECO_STAGE=$(1) ECO_INPUT=$(2) MODE=$$$$mode CORNER=$$$$corner \
 	      sta -no_init -no_splash -exit -threads 1 $(TOP_FLOW)/hold_eco_flat.tcl \
-	      > $(TOP_BUILD)/logs/hold_eco_flat_$${mode}_$$corner.log 2>&1 || \
-	      echo flat_$${mode}_$$corner >> $(TOP_HOLD_ECO_DIR)/failed ) & \
+	      > $(TOP_BUILD)/logs/$(1)_flat_$$$${mode}_$$$$corner.log 2>&1 || \
+	      echo flat_$$$${mode}_$$$$corner >> $(TOP_BUILD)/$(1)/failed ) & \
 	  done; \
 	done; \
 	wait; \
-	if [ -f $(TOP_HOLD_ECO_DIR)/failed ]; then \
-	  for session in $$(cat $(TOP_HOLD_ECO_DIR)/failed); do \
-	    echo "hold_eco: session $$session failed"; tail -20 $(TOP_BUILD)/logs/hold_eco_$$session.log; \
+	if [ -f $(TOP_BUILD)/$(1)/failed ]; then \
+	  for session in $$$$(cat $(TOP_BUILD)/$(1)/failed); do \
+	    echo "$(1): session $$$$session failed"; tail -20 $(TOP_BUILD)/logs/$(1)_$$$$session.log; \
 	  done; \
 	  exit 1; \
 	fi
-	$(call TOP_OPENROAD,hold_eco,HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN))
-	head -5 $(TOP_BUILD)/reports/hold_eco.rpt
+	$$(call TOP_OPENROAD,hold_eco,ECO_STAGE=$(1) ECO_INPUT=$(2) HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN))
+	$(if $(filter-out hold_eco,$(1)),mv $(TOP_BUILD)/logs/hold_eco.log $(TOP_BUILD)/logs/$(1).log)
+	head -5 $(TOP_BUILD)/reports/$(1).rpt
+endef
+
+# The first round's reroutes move some untouched paths by 5 ps or more (run
+# make-signoff-3), so a second round reads the result again.
+$(eval $(call top_hold_eco,hold_eco,clock_eco))
+$(eval $(call top_hold_eco,hold_eco_2,hold_eco))
 
 # FILL, OUTPUTS AND PARASITICS
 TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
   $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
 
-$(TOP_BUILD)/final.sig: $(TOP_BUILD)/hold_eco.odb top-force
+$(TOP_BUILD)/final.sig: $(TOP_BUILD)/hold_eco_2.odb top-force
 	$(top_require)
-	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold_eco.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold_eco_2.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
 
 $(TOP_FINAL) &: $(TOP_BUILD)/final.sig
 	$(call TOP_OPENROAD,final)
@@ -346,6 +355,6 @@ top-eco: $(TOP_BUILD)/eco.odb
 top-slew: $(TOP_BUILD)/slew.odb
 top-hold: $(TOP_BUILD)/hold.odb
 top-clock-eco: $(TOP_BUILD)/clock_eco.odb
-top-hold-eco: $(TOP_BUILD)/hold_eco.odb
+top-hold-eco: $(TOP_BUILD)/hold_eco_2.odb
 top-final: $(TOP_FINAL) $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png $(TOP_HANDOFF)
 top-views: $(TOP_HANDOFF)

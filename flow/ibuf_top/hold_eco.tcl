@@ -5,14 +5,16 @@
 set corners {slow fast}
 source flow/scripts/setup.tcl
 source $::env(TOP_FLOW)/stage.tcl
-open_tree_design $build_dir/clock_eco.odb $build_dir/clock_eco.spef
+set stage $::env(ECO_STAGE)
+set input $::env(ECO_INPUT)
+open_tree_design $build_dir/$input.odb $build_dir/$input.spef
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.10
 
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
-report_stage hold_eco_before
+report_stage ${stage}_before
 
 # NEEDS
 # A BUFx2 at its load gives at least 9 ps of hold at FF, 11 ps at TT and
@@ -31,9 +33,9 @@ proc find_sta_pin {name} {
   return $pin
 }
 
-set sessions [lsort [glob -nocomplain $build_dir/hold_eco/views_*.txt $build_dir/hold_eco/flat_*.txt]]
+set sessions [lsort [glob -nocomplain $build_dir/$stage/views_*.txt $build_dir/$stage/flat_*.txt]]
 if {[llength $sessions] != 12} {
-  utl::error FLW 562 "[llength $sessions] session files of 12 in $build_dir/hold_eco"
+  utl::error FLW 562 "[llength $sessions] session files of 12 in $build_dir/$stage"
 }
 set hold_need [dict create]
 set hold_iterms [dict create]
@@ -112,9 +114,9 @@ dict for {key count} $hold_need {
 }
 if {[llength $plan] == 0} {
   utl::info FLW 570 "no endpoint needs a hold buffer: the layout passes through unchanged"
-  save_stage hold_eco
-  file copy -force $build_dir/clock_eco.spef $build_dir/hold_eco.spef
-  report_stage hold_eco
+  save_stage $stage
+  file copy -force $build_dir/$input.spef $build_dir/$stage.spef
+  report_stage $stage
   exit
 }
 
@@ -124,7 +126,7 @@ set new_cells {}
 set touched [dict create]
 foreach {iterm count} $plan {
   dict set touched [[$iterm getNet] getName] 1
-  set prefix "hold_eco_$hold_buffers"
+  set prefix "${stage}_$hold_buffers"
   delay_chain $iterm $count BUFx2_ASAP7_75t_L $prefix
   for {set index 0} {$index < $count} {incr index} {
     set net [$block findNet ${prefix}_net_$index]
@@ -137,15 +139,15 @@ foreach {iterm count} $plan {
 utl::info FLW 571 "$hold_buffers hold buffers at [expr {[llength $plan] / 2}] pins, $hold_short chains cut short by setup"
 
 source $::env(TOP_FLOW)/eco_route.tcl
-route_new_cells $new_cells $touched hold_eco
-save_stage hold_eco
+route_new_cells $new_cells $touched $stage
+save_stage $stage
 
 # CHECK
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/hold_eco.spef
+write_spef $build_dir/$stage.spef
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/hold_eco.spef
+  read_spef -corner $corner $build_dir/$stage.spef
 }
 set_max_transition 320 [current_design]
-report_stage hold_eco
+report_stage $stage

@@ -11,7 +11,7 @@ set mode $::env(MODE)
 set build_dir $::env(BUILD_DIR)
 source scripts/flat_design.tcl
 read_flat_design $corner $mode $::env(CONSTRAINTS)/ibuf_top.$mode.sdc $::env(PORT_DIR) \
-  $build_dir/hold_eco/clock_eco.v $build_dir/clock_eco.spef
+  $build_dir/$::env(ECO_STAGE)/$::env(ECO_INPUT).v $build_dir/$::env(ECO_INPUT).spef
 
 set margin $::env(HOLD_ECO_MARGIN)
 set lines {}
@@ -42,7 +42,7 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_pa
   lappend lines [list load $corner $slack $driver $partition]
 }
 
-set channel [open $build_dir/hold_eco/flat_${mode}_$corner.txt w]
+set channel [open $build_dir/$::env(ECO_STAGE)/flat_${mode}_$corner.txt w]
 foreach line $lines {
   puts $channel $line
 }

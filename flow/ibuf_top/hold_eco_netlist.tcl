@@ -1,3 +1,3 @@
 source flow/scripts/setup.tcl
-read_db $build_dir/clock_eco.odb
-write_verilog $build_dir/hold_eco/clock_eco.v
+read_db $build_dir/$::env(ECO_INPUT).odb
+write_verilog $build_dir/$::env(ECO_STAGE)/$::env(ECO_INPUT).v

@@ -9,7 +9,7 @@ set mode $::env(MODE)
 set corners [list $corner]
 source flow/scripts/setup.tcl
 source $::env(TOP_FLOW)/stage.tcl
-open_tree_design $build_dir/clock_eco.odb $build_dir/clock_eco.spef 1
+open_tree_design $build_dir/$::env(ECO_INPUT).odb $build_dir/$::env(ECO_INPUT).spef 1
 
 set margin $::env(HOLD_ECO_MARGIN)
 set found {}
@@ -17,7 +17,7 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_pa
   lappend found [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
 }
 
-set channel [open $build_dir/hold_eco/views_${mode}_$corner.txt w]
+set channel [open $build_dir/$::env(ECO_STAGE)/views_${mode}_$corner.txt w]
 foreach {name slack} $found {
   puts $channel [list pin $corner [format %.1f $slack] $name]
 }
