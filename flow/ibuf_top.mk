@@ -211,12 +211,14 @@ $(TOP_BUILD)/hold.odb: $(TOP_BUILD)/hold.sig
 # LAST REPAIRS ON THE ROUTED LAYOUT
 # The clock stage puts repeaters on clock pins over the slew limit at TT and
 # moves trunk buffers that stand at a row's end onto their rail's first via.
-# Then, in each of two rounds, twelve single-thread sessions, each mode and
-# corner alone on the views and flat on the partitions' final netlists, list
-# the hold endpoints under the margin, and the repair session puts delay
-# chains at their pins. A session that fails stops the round.
+# Then twelve single-thread sessions, each mode and corner alone on the views
+# and flat on the partitions' final netlists, list the hold endpoints under
+# the margin, and the repair session puts delay chains at their pins. A
+# session that fails stops the round. The margin is 8 ps, since the round's
+# reroutes moved untouched paths by 5 ps in run make-signoff-3, where a
+# 4 ps margin left four SRAM write data pins short in flat timing at FF.
 TOP_CORNERS := slow typical fast
-TOP_HOLD_ECO_MARGIN := 4
+TOP_HOLD_ECO_MARGIN := 8
 TOP_PORT_DIR := build/ibuf_port
 TOP_PORT_NETLISTS := $(TOP_PORT_DIR)/final.v $(foreach corner,$(TOP_CORNERS),$(TOP_PORT_DIR)/final_$(corner).spef)
 TOP_HOLD_ECO_RUN = DESIGN=ibuf_top THREADS=1 BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) \
@@ -270,18 +272,15 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sig
 	head -5 $(TOP_BUILD)/reports/$(1).rpt
 endef
 
-# The first round's reroutes move some untouched paths by 5 ps or more (run
-# make-signoff-3), so a second round reads the result again.
 $(eval $(call top_hold_eco,hold_eco,clock_eco))
-$(eval $(call top_hold_eco,hold_eco_2,hold_eco))
 
 # FILL, OUTPUTS AND PARASITICS
 TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
   $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/final_$(corner).spef)
 
-$(TOP_BUILD)/final.sig: $(TOP_BUILD)/hold_eco_2.odb top-force
+$(TOP_BUILD)/final.sig: $(TOP_BUILD)/hold_eco.odb top-force
 	$(top_require)
-	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold_eco_2.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold_eco.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
 
 $(TOP_FINAL) &: $(TOP_BUILD)/final.sig
 	$(call TOP_OPENROAD,final)
@@ -355,6 +354,6 @@ top-eco: $(TOP_BUILD)/eco.odb
 top-slew: $(TOP_BUILD)/slew.odb
 top-hold: $(TOP_BUILD)/hold.odb
 top-clock-eco: $(TOP_BUILD)/clock_eco.odb
-top-hold-eco: $(TOP_BUILD)/hold_eco_2.odb
+top-hold-eco: $(TOP_BUILD)/hold_eco.odb
 top-final: $(TOP_FINAL) $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png $(TOP_HANDOFF)
 top-views: $(TOP_HANDOFF)

@@ -11,9 +11,11 @@
 # at the trunk's two first buffers, which stood side by side at the west end
 # of a row, 4 um from the first via of their rail to the M5 straps. Their
 # current ran through the 18 nm rails alone. A strong buffer of the core
-# clock's trunk (the root and early branches, which switch in every cycle)
-# with no via between it and its row's end, and farther from that via than
-# half the M5 strap pitch, moves onto it. Gated branches switch far less.
+# clock's ungated trunk, which switches in every cycle, with no via between it
+# and its row's end, and farther from that via than half the M5 strap pitch,
+# moves onto it. The early branch's root stays: its net spans the band to the
+# SRAM taps, and once moved 4 um and routed again the far taps' input slew
+# rose from 302 to 344 ps at SS, over the 320 ps limit.
 set corners {typical}
 source flow/scripts/setup.tcl
 source $::env(TOP_FLOW)/stage.tcl
@@ -65,7 +67,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set output [$inst findITerm Y]
-  if {[$output getNet] eq "NULL" || ![string match {*core_clock_[er][ao]*} [[$output getNet] getName]]} {
+  if {[$output getNet] eq "NULL" || ![string match *core_clock_root* [[$output getNet] getName]]} {
     continue
   }
   set box [$inst getBBox]

@@ -1,5 +1,5 @@
 source flow/scripts/setup.tcl
-read_db $build_dir/hold_eco_2.odb
+read_db $build_dir/hold_eco.odb
 
 # FILL
 # Plain fillers only, since decap cells after routing can break spacing to

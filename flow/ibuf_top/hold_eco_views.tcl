@@ -43,3 +43,18 @@ if {$corner eq "typical" && $mode eq "func"} {
   utl::info FLW 560 [format "worst clock-pin slew %.1f ps at TT, at %s" $worst $worst_pin]
 }
 
+# SLEW
+# The slow session checks every pin against the 320 ps limit, tree buffers
+# included, which the clock stage's sinks leave out.
+if {$corner eq "slow" && $mode eq "func"} {
+  set_max_transition 320 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set over [regexp -all -line {\(VIOLATED\)$} $report]
+  if {$over} {
+    utl::error FLW 559 "$over pins over 320 ps of slew at SS:\n$report"
+  }
+  utl::info FLW 558 "no pin over 320 ps of slew at SS"
+}
+
