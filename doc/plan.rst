@@ -262,6 +262,7 @@ At the clock tree the whole hierarchy's core insertion is 438 to 515 ps at SS wi
 Later runs feed the SRAM pairs from tap buffers in the bank gaps (run ``top-groute-4``), and the slew stage drives the far end of the early branch's western half from a repeater (run ``top-hold-1``).
 On the finished layout of run ``top-hold-1`` the hierarchy's core insertion is 442.2 to 526.3 ps at SS with 84.1 ps of skew, and the SRAM clock pins run 69.0 to 172.7 ps ahead of the flops' mean at SS.
 The SRAMs behind tap 4 (69.0 ps) run less far ahead than the planned 80 ps, and delay buffers of the hold stage carry their input hold.
+On the routed top a last clock stage puts a repeater in front of any register or SRAM clock pin over 56 ps at TT (the specification allows 60 ps), for the loads within 15 um of that pin.
 
 Port budgets count from the mean clock arrival at the level's registers, so insertion delay does not consume them.
 The registers on port paths must therefore sit within 5% of the period (50 ps for the core) of that mean.
@@ -316,6 +317,8 @@ Boundary budgets
 
 Every path between a partition and the top is registered at both ends, except the write ports.
 The split below sets the partition's port constraints, and flat timing of the whole hierarchy at every corner and mode holds it.
+The partition's timing views read some boundary paths better than its netlist does in flat timing, by up to 21 ps of hold at FF (run ``make-signoff-3``).
+The routed top's last hold repair therefore reads the hierarchy flat as well as on the views, one mode and corner a session, to a margin of 8 ps, and mends a path into a partition at the partition's pin.
 
 ===================================================================  ============
 Registered boundary path, slow corner                                ps
@@ -491,6 +494,13 @@ The first grid (1.6 um mesh straps at a 10 um pitch, M5 stacked straight to M8 i
 Most of the loss was in the M8 and M9 mesh and at the single feed point of each bump.
 The stacks from M5 to M8 also left M6 pads taller than the deck's 0.64 um and V6 cuts closer than 45 nm.
 An analysis of the same routed layout with the present grid and bump model (run ``top-route-3``) gave 1.21% on VSS, where the worst point lies in the fenced pass-through stage under the SRAM row.
+
+The rails themselves matter where a strong cell draws current far from a via.
+The M1 and M2 rails are 18 nm wide and meet the M5 straps every 5.4 um, so a cell between two straps is at most 2.7 um from a via.
+At a row's end beside an SRAM column the first via can be 4 um or more away, and current then runs along the rails in one direction only.
+In run ``make-signoff-3`` the core trunk's first two BUFx16f stood there side by side, and the drop under them was 1.93% on VDD, against 0.5% 4 um further along the row.
+The routed top's clock stage therefore moves every strong buffer of the ungated core trunk that stands between a row's end and its rail's first via, farther than half the strap pitch from it, onto that via.
+The early branch's root stays, because its net spans the band to the SRAM taps and its far taps' input slew, 302 ps at SS against 320 ps, did not survive a new route.
 
 Open points
 -----------

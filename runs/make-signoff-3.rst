@@ -85,4 +85,79 @@ The slew stage then stopped on its first run::
 A partition input was over the slew limit, and the stage looked its pin up by the escaped name that serves the top's own cells. A partition's bus pin keeps its index as bus syntax, so the stage now tries that name too (commit 888010b), and ``make signoff`` was started again from the slew stage.
 
 On its second run the slew stage put 34 repeaters on the 11 signal nets over its 300 ps working limit, took the tree's spacing rule off 68 nets, and routed them and their neighbours' nets again with no violation left.
-The hold stage planned 111 delay buffers at 108 endpoints under its margins (8 ps, and 18 ps on paths that start or end in a partition), none cut short by setup, and was routing them when this record was written. So this run has no top sign-off, flat timing of the hierarchy, reset check on the new netlist, scan flush of the hierarchy or top target scripts yet. Running ``make signoff`` in the same clone again reruns only what is left.
+The hold stage put 111 delay buffers at 108 endpoints under its margins (8 ps, and 18 ps on paths that start or end in a partition), none cut short by setup, and routed them clean.
+Its own timing gave setup +13.2 ps at SS and hold +7.8 ps at SS and +4.1 ps at FF.
+
+First sign-off of the top
+-------------------------
+
+The final layout of the hold stage's database went through ``signoff run signoff/ibuf_top.toml -j 12`` (signoff 1.6d) and the project's checks.
+Sign-off failed, with 26 checks passed::
+
+    FAIL  slack        35 of 36 items passed
+            fail hold/shift/SS: -0.004548 ns (at least 0), nbr_in[108] to u_passthru/stage[108]$_DFF_P_/D
+    FAIL  clocks       11 of 13 items passed
+            fail slew/func/TT: 62.136 ps (at most 60), u_xbar/column_out[1][113]$_DFF_P_/CLK; 3 of 6770 pins over
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 1.9297 % (at most 1.5), 13.5 mV at clkbuf_1_0_0_core_clock_early (210.006, 129.87)
+    FAIL  record       15 of 17 items passed
+            fail excepted_endpoints: 6452, recorded as 6450 (within 0.02)
+            fail hold_slack_ns: -0.004548, recorded as -0.14016 (within 0.02)
+
+This was the first sign-off of the top that judged every functional hold item, and functional hold passed at every corner: +7.8 ps at SS, +17.1 ps at TT and +4.1 ps at FF.
+Setup was +50.1 ps into the top's registers and +9.5 ps at the output ``nbr_out[467]`` at SS.
+The record check failed on figures that moved with the new layout.
+Flat timing of the hierarchy failed functional hold at FF, by 3.3 and 1.4 ps on the paths from ``u_bank_p0_b0`` and ``u_bank_p0_b1``'s write acknowledges into ``u_port0``'s writer, which the partition's views had read 21 ps better.
+The reset check, both scan flushes and the partition's sign-off (SIGNOFF PASS, 27 checks, on the files of a51f8f8) passed.
+
+Causes:
+
+- The hold stage times both modes in one functional session with ``scan_en`` free, so the shift-mode port budgets, which count from the scan clock's mean arrival, were never read. ``u_passthru/stage[108]`` is clocked 112 ps after that mean at SS.
+- The three u_xbar registers sit 45 um from their leaf buffer, at the far end of its net. The flow checked clock nets only against the data slew limit.
+- The core trunk's first two buffers (``clkbuf_1_0_0_core_clock_root`` and ``clkbuf_1_0_0_core_clock_early``, both BUFx16f) stood side by side at the west end of a row next to an SRAM column, about 4 um from their rail's first via up to the M5 straps. Their current ran along the 18 nm M1 and M2 rails alone. The drop fell to 0.5% 4 um further east, at the via.
+- The partitions' views read the write acknowledge paths of ``u_port0`` better than the flat netlists do.
+
+Last repairs
+------------
+
+Two stages were added between the hold stage and fill (commits 7b214a6 and 7756f02):
+
+- ``clock_eco`` puts a repeater on each clock net with a register or SRAM clock pin over 56 ps at TT, for the loads within 15 um of the slowest pin, as the slew stage does for data limits. It also moves each strong buffer of the core trunk (the root and early branches, which switch in every cycle) that stands between a row's end and its rail's first VDD via, farther than half the M5 strap pitch from it, onto that via.
+- ``hold_eco`` runs twelve single-thread sessions, each mode and corner alone, on the partitions' views and flat on their final netlists, and lists every hold endpoint under its margin (4 ps at first). A path into a partition is mended at the partition's pin on the top's side. BUFx2 chains go at those pins, cut short where setup would fall under 10 ps, and only their nets and their neighbours' are routed again.
+
+The clock stage's first run ended on its own slew check, which still read 62.1 ps in the session that had routed the repeaters, while a new session on the saved database read 52.9 ps at worst.
+The check moved into the hold stage's typical session (commit 7756f02), which fails on the hold stage's database and passes on the clock stage's.
+The clock stage's database and parasitics were kept from that run, because the change moved only the check that follows them, and its signature was brought up to date by hand.
+
+The clock stage put 2 repeaters on 2 clock nets and moved 8 trunk buffers by 1 to 4 um.
+The hold sessions then found 135 pins under the margin, most of them write data pins of ``u_bank_p1_b1``'s SRAM and the packer's ``head_length[0]`` and ``head_row[2]`` and ``head_row[3]`` registers, which only flat timing read short (down to -8.3 ps at FF), and SRAM address and write data pins that the views read under 4 ps at FF after the clock stage, where the same pins had read 4.1 ps or more before it.
+The repair put 158 buffers at the 135 pins, none cut short by setup.
+
+Second sign-off of the top
+--------------------------
+
+The layout with the last repairs went through sign-off and the project's checks again.
+The run was stopped once 27 checks had reported, since the two misses below needed a new layout:
+
+================================  ==========================  ==========================
+Item                              hold stage's layout         with the last repairs
+================================  ==========================  ==========================
+slack, hold, shift, SS            -4.5 ps (``nbr_in[108]``)   met (slack passed, 36 items)
+slack, hold, functional, FF       +4.1 ps                     met
+clocks, clock-pin slew at TT      62.1 ps, 3 pins over 60     passed (52.9 ps in the flow)
+ir, VDD                           1.93%                       1.28%
+ir, VSS                           1.33%                       1.31%
+electrical, slew at SS            passed                      ``early_tap_0/A`` 344.7 ps,
+                                                              ``early_tap_4/A`` 322.8 ps
+flat hold, functional, FF         -3.3 ps                     -1.1 ps
+================================  ==========================  ==========================
+
+The worst static drop moved to ``clkbuf_4_9_0_core_clock_root_regs`` (1.28% on VDD).
+The early branch's root had moved 4 um with the trunk, and its net, routed again, took the far taps' input slew from 302.5 to 343.5 ps at SS in the flow's own timing.
+Flat timing missed hold at FF by 1.1 ps and less at four write data pins of ``u_bank_p1_b1``'s SRAM. They had read 4 ps or more before the hold round, whose reroutes moved them by 5 ps or more.
+
+The fix (commit f4eb41d): the clock stage moves only buffers of the ungated trunk (``core_clock_root`` nets) and leaves the early branch's root in place, the hold round works to a margin of 8 ps, and its slow functional session fails on any pin over 320 ps of slew, tree buffers included.
+That check fails on the clock stage's database of this run (``early_tap_0/A`` at 343.5 ps and ``early_tap_4/A`` at 321.6 ps).
+A second hold round at 4 ps (commit 3d46dda) was written first and dropped, since two rounds do not fit in the time of one run.
+The top's stages ran again from the clock stage.
+
