@@ -10,7 +10,7 @@ The behaviour seen at the ports and registers is specified in *Interface*, and t
 They fix the structure, floorplan, clocking and power grid, and derive the main sizes and margins.
 
 Cell area, delay and power figures marked as estimates are planning figures.
-Measured figures stand beside them, each with the run that made it. The latest layouts are the partition of run ``make-signoff-2`` and the top of run ``top-hold-1``.
+Measured figures stand beside them, each with the run that made it. The latest layouts of both levels are those of run ``make-signoff-3``.
 
 Levels and units
 ----------------
@@ -304,7 +304,7 @@ top        3,800 um²              10%    380 um²         6,500
 
 We plan about one delay cell for every four scan flops for shift-mode hold within a tree, which is about 100 um² at each level.
 Boundary hold buffers sit in the top, because the top guarantees 50 ps from its flop to a partition input pin at the fast corner.
-Measured, the partition of run ``port-route-3`` has 2 hold buffers (0.00% of its cell area) and the top of run ``top-hold-1`` has 1,723 (2.05%).
+Measured, the partition of run ``make-signoff-3`` has 1 hold buffer (0.00% of its cell area) and the top of that run has 1,969 (2.30%).
 
 Clock gates and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

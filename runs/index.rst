@@ -35,7 +35,7 @@ top-hold-1           ee41427     sign-off     +11.8 (sign-off)   0         -140.
 make-signoff-2       bd7d133     partition    +10.0 (sign-off)   0         +8.7      0          0          3,848 (62%)
 make-signoff-2 top   bd7d133     final        +8.6 (flow)        0         +6.3 FF   0          0 (route)  40,695 cells
 make-signoff-3       229aa83     partition    +11.9 (sign-off)   0         +8.6      0          0          3,854 (62%)
-make-signoff-3 top   888010b     slew stage   +12.1 (flow)       0         -0.7 FF   0          0 (route)  not finished
+make-signoff-3 top   f4eb41d     sign-off     +8.1 (sign-off)    0         +7.0      0          0          6,232 cells
 ===================  ==========  ===========  =================  ========  ========  =========  =========  ====================
 
 - ``port-synth-depth``: the partition at ``DESC_DEPTH`` 16, 32 and 48, see *Partition synthesis and descriptor queue depth*.
@@ -63,7 +63,7 @@ make-signoff-3 top   888010b     slew stage   +12.1 (flow)       0         -0.7 
 - ``top-cts-3``: a trial of the tree stage that moves the early branch's upper buffers to the centre of their loads, judged at global route and not committed, see *Early branch roots moved to their loads' centre, judged at global route*. ``early_tap_0`` met the slew limit there, but core skew at SS rose to 107.6 ps with ``u_port4``'s clock pin early.
 - ``top-hold-1``: the slew stage with a repeater at the far end of the early branch's western half and the new hold stage (``make top-slew top-hold top-final``), then sign-off twice: the first run failed only on the stale pending row for the slew limit, which it asked to remove, and the second, with the row removed, gave SIGNOFF OPEN, 28 checks passed, with only the tool row open; see *Clock repeater and hold repair stage on the routed top*. † The tool row.
 - ``make-signoff-2``: ``make signoff`` from a clean checkout on the present flow. The partition, rebuilt from the frozen RTL, failed its first sign-off on one net over the slew limit and on shift-mode hold at five crossing flops, passed after the fix of commit f525e60 (SIGNOFF PASS, 25 checks), and the top reached its final layout (flow figures in the second row) but its sign-off had not ended when these rows were written, and flat timing failed on hold (-1.7 ps at FF, -13.9 ps in shift mode at SS), see *make signoff on the present flow, from a clean checkout*.
-- ``make-signoff-3``: ``make signoff`` from a clean checkout after the RTL repairs of commit f03b3f4 and the top's new MAC input constraints. The partition failed its first sign-off on two crossing names and the recorded count of excepted endpoints, and passed after commit 229aa83 (SIGNOFF PASS, 26 checks, recording run). The top passed its repair stage and threshold swaps, its slew stage stopped once on a partition bus pin and passed after the fix of commit 888010b (setup +12.1 ps at SS, hold -0.7 ps at FF, flow timing, second row), and the top was in its hold stage when these rows were written. See *make signoff after the three RTL repairs*.
+- ``make-signoff-3``: ``make signoff`` from a clean checkout after the RTL repairs of commit f03b3f4 and the top's new MAC input constraints. The partition failed its first sign-off on two crossing names and the recorded count of excepted endpoints, and passed after commit 229aa83 (SIGNOFF PASS, 26 checks, recording run), and again on the files of 7756f02 (27 checks). The top's slew stage stopped once on a partition bus pin (fixed in 888010b). Its first sign-off, the first to judge every functional hold item, failed on shift-mode hold at SS, clock-pin slew at TT and static drop, and flat timing on hold at FF. The last repair stages of commits 7b214a6 to f4eb41d followed, and the third sign-off (second row, ``--record``) failed only on static drop on VDD, 1.55% against 1.5%. See *make signoff after the three RTL repairs*.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.

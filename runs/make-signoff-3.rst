@@ -161,3 +161,40 @@ That check fails on the clock stage's database of this run (``early_tap_0/A`` at
 A second hold round at 4 ps (commit 3d46dda) was written first and dropped, since two rounds do not fit in the time of one run.
 The top's stages ran again from the clock stage.
 
+Third sign-off of the top
+-------------------------
+
+From the clock stage on, the top's stages ran again with the flow of commit f4eb41d.
+The clock stage put 2 repeaters on 2 clock nets and moved 7 trunk buffers.
+The hold sessions found 88 pins under 8 ps, mostly the packer's head registers and SRAM write data pins read flat at FF (down to -8.5 ps), and the repair put 106 buffers there, none cut short by setup.
+The slow session found no pin over 320 ps of slew, and the typical session's worst clock pin read 52.3 ps.
+The flow's timing after the round gave setup +11.3 ps at SS and hold +7.0 ps at SS and +8.3 ps at FF.
+
+``signoff run signoff/ibuf_top.toml -j 12 --record`` gave SIGNOFF FAIL, 28 checks passed and one failed::
+
+    FAIL  ir           1 of 2 items passed, 1833 s
+            fail drop/VDD: 1.5456 % (at most 1.5), 10.8 mV at clkbuf_1_0_0_core_clock_early (210.006, 129.87)
+
+The early branch's first buffer still stands at the row's end, now alone, and its drop fell from 13.5 to 10.8 mV.
+It was run with ``--record``, so the record check wrote the figures to ``runs/signoff.csv`` and compared none.
+Flat timing of the hierarchy, the scan flush of the hierarchy and the reset check passed, run outside ``make signoff`` in the same clone, as were the target scripts.
+
+==========================  ==========================  ==========================
+Top, sign-off               hold stage's layout         final layout
+==========================  ==========================  ==========================
+setup, SS                   +9.5 ps (``nbr_out``)        +8.1 ps (``nbr_out``)
+hold, functional            +7.8, +17.1, +4.1 ps         +7.0, +17.1, +8.3 ps
+hold, shift                 -4.5 ps at SS                +13.1, +17.1, +8.3 ps
+clock-pin slew at TT        62.1 ps                     passed
+drop, VDD and VSS           1.93% and 1.33%             1.55% and 1.33%
+flat hold, functional, FF   -3.3 ps                     +4.2 ps
+flat hold, shift, FF        +2.5 ps                     +9.1 ps
+hold buffers                1,863 cells, 2.18%          1,969 cells, 2.30%
+==========================  ==========================  ==========================
+
+Hold figures are at SS, TT and FF.
+The target script counted the new stage's buffers only after commit @@TARGETS@@ named them.
+
+What is left is the drop under the early branch's first buffer.
+Moving it took its far taps' input slew over the limit once its net was routed again, so the next layout should keep the tree's first buffers off row ends beside the SRAM columns before the tree is routed.
+

@@ -16,16 +16,16 @@ ibuf_port,timed_endpoints,25014
 ibuf_port,wire_length_um,159405
 ibuf_top,bench_cycles,9806
 ibuf_top,bench_segment_fill_pct,99.94
-ibuf_top,cell_area_um2,6122.1
+ibuf_top,cell_area_um2,6232.18
 ibuf_top,core_area_um2,128647
 ibuf_top,die_area_um2,130422
-ibuf_top,excepted_endpoints,6450
+ibuf_top,excepted_endpoints,6452
 ibuf_top,exceptions,29
-ibuf_top,hold_slack_ns,-0.14016
+ibuf_top,hold_slack_ns,0.007049
 ibuf_top,max_delays_ns,11
 ibuf_top,period_ns,1
-ibuf_top,power_mw,144.908
-ibuf_top,setup_slack_ns,0.011832
-ibuf_top,synth_cells,29536
-ibuf_top,timed_endpoints,36450
-ibuf_top,wire_length_um,1.29811e+06
+ibuf_top,power_mw,144.971
+ibuf_top,setup_slack_ns,0.00813
+ibuf_top,synth_cells,29795
+ibuf_top,timed_endpoints,36458
+ibuf_top,wire_length_um,1.29491e+06

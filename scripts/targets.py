@@ -18,7 +18,7 @@ HOLD_BUFFER_PCT = {"ibuf_port": 8.0, "ibuf_top": 10.0}
 IR_DROP_PCT = 2.0                # each rail, partition and top added
 
 SLVT_CELL = re.compile(r"_ASAP7_75t_SL$")
-HOLD_BUFFER = re.compile(r"^hold(\d+|_chain_\d+_\d+|_fix_\d+_\d+|_shift_\w+_\d+)$")    # repair_timing -hold, the top's hold chains of the repair and hold stages, and shift-mode chains
+HOLD_BUFFER = re.compile(r"^hold(\d+|_chain_\d+_\d+|_fix_\d+_\d+|_eco_\d+_\d+|_shift_\w+_\d+)$")    # repair_timing -hold, the top's hold chains of the repair, hold and last hold stages, and shift-mode chains
 PARTITION = re.compile(r"^u_port\d+$")
 DROP = re.compile(r"^([0-9.]+) %")
 

@@ -2,28 +2,28 @@
 
 Hammamet-IBUF is the ingress buffer of one quarter of a 32-port 50GbE aggregation switch, built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 V, 100 C. Eight receive ports of 128 bits at 390.625 MHz pass through elastic buffers into the core clock, are classified into two priorities and tail-dropped, and are stored in two SRAM banks per port. A packer at the top fills one 256-bit slot per core cycle from the sixteen queue heads by deficit-weighted priority. The design is eight hardened copies of the port partition `ibuf_port` and a top `ibuf_top` with sixteen fakeram_256x128 macros.
 
-![Routed ibuf_top, run top-hold-1](doc/ibuf_top_layout.png)
+![Routed ibuf_top, run make-signoff-3](doc/ibuf_top_layout.png)
 
-The routed top `ibuf_top` (501.62 x 260 um, run `top-hold-1`), with the partitions at the north and south edges and the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden. The top's layout is of the RTL before commit f03b3f4. The partition's picture (113.4 x 56.7 um, run `make-signoff-3`, repaired RTL) is `doc/ibuf_port_layout.png`.
+The routed top `ibuf_top` (501.62 x 260 um, run `make-signoff-3`, repaired RTL), with the partitions at the north and south edges and the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden. The partition's picture (113.4 x 56.7 um, same run) is `doc/ibuf_port_layout.png`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | setup +11.9 ps, hold +10.0 ps (func) and +8.6 ps (shift) at FF (sign-off) | make-signoff-3 |
-| Core clock, top, setup | 1.0 GHz at SS | +11.8 ps at SS (sign-off) | top-hold-1 |
-| Hold, top, shift mode | met at SS, TT, FF | +4.6, +6.5 and +1.5 ps (sign-off) | top-hold-1 |
-| Hold, top, functional | met at SS, TT, FF | not judged by that sign-off (a pending row covered it); +8.5 ps at SS and +0.5 ps at FF in flat timing | top-hold-1 |
+| Core clock, top, setup | 1.0 GHz at SS | +8.1 ps at SS (sign-off, output `nbr_out[467]`; +35.5 ps into registers) | make-signoff-3 |
+| Hold, top, functional | met at SS, TT, FF | +7.0, +17.1 and +8.3 ps (sign-off); +7.0, +10.9 and +4.2 ps in flat timing | make-signoff-3 |
+| Hold, top, shift mode | met at SS, TT, FF | +13.1, +17.1 and +8.3 ps (sign-off); +21.1, +17.1 and +9.1 ps in flat timing | make-signoff-3 |
 | Cells, partition | 22,000 | 22,266 at synthesis (`DESC_DEPTH` 16) | make-signoff-3 |
-| Cells, top | 19,000 | 29,536 at synthesis, 40,554 routed | top-hold-1 |
-| Segment fill, sustained workload | at least 90% | 99.94% | top-hold-1 (bench) |
+| Cells, top | 19,000 | 29,795 at synthesis | make-signoff-3 |
+| Segment fill, sustained workload | at least 90% | 99.94% | make-signoff-3 (bench) |
 | Partition utilization | 58%, 2:1 | 58.2%, 2.000:1 | make-signoff-3 |
 | Core insertion and skew | 600 ps, 100 ps | 442.2 to 526.3 ps, skew 84.1 ps at SS and 79.3 ps at FF (flat, 19,391 core flops) | top-hold-1 |
 | Receive insertion and skew | 350 ps, 80 ps | 245.9 to 269.2 ps, skew 22.7 ps at SS (flat) | top-hold-1 |
-| Top channels | at most 12 um | 11.98 um | top-hold-1 |
-| SLVT share | at most 25% of cells | 0.1% partition, 0.8% top | make-signoff-3, top-hold-1 |
-| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.22% partition, 1.45% VDD and 1.30% VSS top, 1.65% and 1.49% added to the 0.20% of `port-route-3` | make-signoff-3, top-hold-1 |
-| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (1 cell), 2.05% top (1,723 cells) | make-signoff-3, top-hold-1 |
+| Top channels | at most 12 um | 11.98 um | make-signoff-3 |
+| SLVT share | at most 25% of cells | 0.1% partition, 0.6% top | make-signoff-3 |
+| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.22% partition; top 1.55% VDD (missed) and 1.33% VSS; 1.77% and 1.51% in all | make-signoff-3 |
+| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (1 cell), 2.30% top (1,969 cells) | make-signoff-3 |
 
 The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate. *Runs* (`runs/index.rst`) lists every run.
 
@@ -31,19 +31,18 @@ The fakeram_256x128 macro has a typical view only, so every top figure that invo
 
 The RTL changed at commit f03b3f4 for three faults found in verification: a port whose receive clock had not run since power-up read words that were never written, back-to-back short frames overflowed the elastic buffer, and an APB read across a core reset shorter than a `pclk` cycle could return torn or stale data. Commit a24cb26 added a bench run for each (`powerup`, `runts` and `apb_reset`), which fail on the RTL of commit 3d48c16 and pass on the repaired RTL, and made the assertion guards wait for a real reset. A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
 
-The partition `ibuf_port` is signed off on the repaired RTL. `signoff run signoff/ibuf_port.toml --record` gave SIGNOFF PASS (signoff 1.6d, 26 checks) on the files of commit 229aa83 and the layout of run `make-signoff-3`, which rebuilt both levels from a clean checkout. Its first sign-off inside `make signoff` failed on two names in the crossing list and on the recorded count of excepted endpoints, both fixed in 229aa83 (see *Runs*). Its target scripts and the scan flush of its final netlist pass.
+The partition `ibuf_port` is signed off on the repaired RTL: SIGNOFF PASS (signoff 1.6d, 27 checks) on the files of commit 7756f02 and the layout of run `make-signoff-3`, with the figures recorded at commit 229aa83 unchanged. Its target scripts and the scan flush of its final netlist pass.
 
-The top `ibuf_top` is not signed off, and no top of the repaired RTL has been through sign-off yet. Run `make-signoff-3` built its layout on the repaired RTL and the new constraints through routing, the repair stage, threshold swaps and the slew stage, where the flow's timing gave setup +12.1 ps at SS and hold +7.0 ps at SS and -0.7 ps at FF ahead of the hold stage. The run was in its hold stage when this README was written, so that top has no final layout, sign-off or flat timing yet.
+The top `ibuf_top` is not signed off: its one failing check is static drop on VDD. Run `make-signoff-3` built the top of the repaired RTL to its final layout with the flow of commit f4eb41d, whose last stages on the routed layout repair clock-pin slew, move trunk clock buffers off row ends and mend hold read one mode and corner at a time, on the views and flat. `signoff run signoff/ibuf_top.toml --record` on that layout gave SIGNOFF FAIL with 28 checks passed and one failed, ir: 1.55% on VDD against the top's 1.5%, under the early clock branch's first buffer (`clkbuf_1_0_0_core_clock_early`), which stands at the west end of a row 4 um from its rail's first via. Every other check passed, slack among them, which judged every setup and hold item of both modes at SS, TT and FF. Flat timing of the hierarchy passes in both modes at every corner, and the four-state reset check, the scan flush of the hierarchy (37 chains) and the top's target scripts pass but for the results below. The recorded figures in `runs/signoff.csv` come from that run.
 
-The sign-off of record of the top is that of run `top-hold-1`, on the RTL before f03b3f4. It gave SIGNOFF OPEN with 28 checks passed, and its one open check, slack, stood under a pending row that covered every functional hold item of the top. That sign-off therefore did not judge the top's functional hold. Flat timing of the hierarchy gave +8.5 ps at SS and +0.5 ps at FF on that layout, and -1.7 ps at FF on the top of run `make-signoff-2`.
-
-The top's constraints now time the MAC inputs against the mean arrival at the partitions' receive registers, through one virtual clock per port (*Plan*, Clock plan and budgets), where the die pin had counted before. The next sign-off of the top therefore judges every functional hold item, and `signoff/pending` is gone. On the clock-tree database of run `make-signoff-3` the MAC inputs' worst hold is +118.3 ps at SS and +87.2 ps at FF in the flow's timing.
+The top's constraints time the MAC inputs against the mean arrival at the partitions' receive registers, through one virtual clock per port (*Plan*, Clock plan and budgets), so sign-off judges every functional hold item of the top, and there is no pending row.
 
 ## Open items
 
-- The top of the repaired RTL: its layout, sign-off, flat timing of the hierarchy and target scripts (run `make-signoff-3`, not finished). Until then, functional hold at the top is met at every corner by no layout of the repaired RTL, and the top figures in *Targets* are those of run `top-hold-1`.
-- Thin margins at the top, on the layout of run `top-hold-1`: 1.45% of static drop on VDD against 1.5%, shift-mode hold at FF of +1.5 ps (`pwdata[20]`), and the SRAMs behind tap 4 only 69.0 ps ahead of the flops' mean at SS, against the plan's 80 ps. The hold stage's delay buffers carry those SRAMs' input hold.
-- Mutants 32 (`ibuf_writer`) and 6 (`ibuf_rx_in`) survive in the top's mutants check, which passes (CI of commit a24cb26). Mutant 32 only holds the end word of a frame for one cycle when the previous frame's descriptor is pushed in that cycle, which the specification does not time, and mutant 6 flips a bit of a restart word's empty field that nothing reads. No test was added, and the record of run `top-hold-1` gives the reasoning.
+- Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off). The early branch's first buffer stays at its row's end, because moving it 4 um and routing its net again took two SRAM taps' input slew over the 320 ps limit (344.7 ps at SS). The next layout must give that buffer a via within half the strap pitch without a new route of its net, for example by a placement keep-out at row ends beside the SRAM columns for the tree's first buffers, ahead of the clock tree.
+- Thin margins at the top: flat timing's setup of +3.3 ps at SS is inside `u_port4` (the elastic buffer's read pointer into the classifier's word register), which reads +11.9 ps in the partition's own sign-off, and the SRAMs behind tap 4 run less far ahead of the flops' mean than the plan's 80 ps (*Plan*, Clock plan).
+- Mutants 32 (`ibuf_writer`) and 6 (`ibuf_rx_in`) survive in the top's mutants check, which passes. Mutant 32 only holds the end word of a frame for one cycle when the previous frame's descriptor is pushed in that cycle, which the specification does not time, and mutant 6 flips a bit of a restart word's empty field that nothing reads. No test was added, and the record of run `top-hold-1` gives the reasoning.
+- Mutant 27 survives in the partition's mutants check, which passes (run `make-signoff-3`). It holds `rx_clear` at 1 in the receive side's flush condition of `ibuf_elastic`. By reasoning, it differs from the design only when a core reset of one or two cycles lets both of the core side's handshake levels reach the receive side in the same receive edge: the receive side then flushes one receive cycle early, while it still accepts words, and the port reopens one receive cycle early. A core reset clears `ENABLE`, so nothing at the ports shows it. A trial bench of the partition with an assertion on that internal condition caught it on RTL, but the mutants check simulates a flat netlist without those names, so the trial was not kept and no test was added.
 - A frame whose first word meets a full elastic buffer is lost without a count (*Interface*, Receive port). The write budget keeps the buffer from filling at line rate (*Plan*), and the bench's `runts` run checks it with back-to-back runts, but no counter would show such a loss.
 - The power-up case runs from one random start in CI (seed 9). `make powerup-seeds` runs it from 60, outside CI, and all passed on commit a24cb26.
 - The bench idles queue 13 for 3,000 cycles in its scheduling run, to stay within its time budget. The review's case of 100,000 cycles is `make sched-long` (outside CI), which passed again on commit c20111d. Its share check alone does not see a deficit without its cap, because the 13-bit deficit wraps and bounds the error. The packer's deficit assertions catch it.
