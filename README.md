@@ -18,8 +18,8 @@ The routed top `ibuf_top` (501.62 x 260 um, run `make-signoff-3`, repaired RTL),
 | Cells, top | 19,000 | 29,795 at synthesis | make-signoff-3 |
 | Segment fill, sustained workload | at least 90% | 99.94% | make-signoff-3 (bench) |
 | Partition utilization | 58%, 2:1 | 58.2%, 2.000:1 | make-signoff-3 |
-| Core insertion and skew | 600 ps, 100 ps | 442.2 to 526.3 ps, skew 84.1 ps at SS and 79.3 ps at FF (flat, 19,391 core flops) | top-hold-1 |
-| Receive insertion and skew | 350 ps, 80 ps | 245.9 to 269.2 ps, skew 22.7 ps at SS (flat) | top-hold-1 |
+| Core insertion and skew | 600 ps, 100 ps | 393.7 to 492.4 ps, skew 98.7 ps at SS and 89.1 ps at FF (flat, 19,369 core flops) | make-signoff-3 |
+| Receive insertion and skew | 350 ps, 80 ps | 247.5 to 272.4 ps, skew 24.3 ps at SS (flat) | make-signoff-3 |
 | Top channels | at most 12 um | 11.98 um | make-signoff-3 |
 | SLVT share | at most 25% of cells | 0.1% partition, 0.6% top | make-signoff-3 |
 | Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.22% partition; top 1.55% VDD (missed) and 1.33% VSS; 1.77% and 1.51% in all | make-signoff-3 |
@@ -33,14 +33,14 @@ The RTL changed at commit f03b3f4 for three faults found in verification: a port
 
 The partition `ibuf_port` is signed off on the repaired RTL: SIGNOFF PASS (signoff 1.6d, 27 checks) on the files of commit 7756f02 and the layout of run `make-signoff-3`, with the figures recorded at commit 229aa83 unchanged. Its target scripts and the scan flush of its final netlist pass.
 
-The top `ibuf_top` is not signed off: its one failing check is static drop on VDD. Run `make-signoff-3` built the top of the repaired RTL to its final layout with the flow of commit f4eb41d, whose last stages on the routed layout repair clock-pin slew, move trunk clock buffers off row ends and mend hold read one mode and corner at a time, on the views and flat. `signoff run signoff/ibuf_top.toml --record` on that layout gave SIGNOFF FAIL with 28 checks passed and one failed, ir: 1.55% on VDD against the top's 1.5%, under the early clock branch's first buffer (`clkbuf_1_0_0_core_clock_early`), which stands at the west end of a row 4 um from its rail's first via. Every other check passed, slack among them, which judged every setup and hold item of both modes at SS, TT and FF. Flat timing of the hierarchy passes in both modes at every corner, and the four-state reset check, the scan flush of the hierarchy (37 chains) and the top's target scripts pass but for the results below. The recorded figures in `runs/signoff.csv` come from that run.
+The top `ibuf_top` is not signed off: its one failing check is static drop on VDD. Run `make-signoff-3` built the top of the repaired RTL to its final layout with the flow of commit f4eb41d, whose last stages on the routed layout repair clock-pin slew, move trunk clock buffers off row ends and mend hold read one mode and corner at a time, on the views and flat. `signoff run signoff/ibuf_top.toml --record` on that layout gave SIGNOFF FAIL with 28 checks passed and one failed, ir: 1.55% on VDD against the top's 1.5%, under the early clock branch's first buffer (`clkbuf_1_0_0_core_clock_early`), which stands at the west end of a row 4 um from its rail's first via. Every other check passed, slack among them, which judged every setup and hold item of both modes at SS, TT and FF. Flat timing of the hierarchy passes in both modes at every corner, and the four-state reset check, the scan flush of the hierarchy (37 chains) and the top's target scripts pass. The recorded figures in `runs/signoff.csv` come from that run.
 
 The top's constraints time the MAC inputs against the mean arrival at the partitions' receive registers, through one virtual clock per port (*Plan*, Clock plan and budgets), so sign-off judges every functional hold item of the top, and there is no pending row.
 
 ## Open items
 
 - Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off). The early branch's first buffer stays at its row's end, because moving it 4 um and routing its net again took two SRAM taps' input slew over the 320 ps limit (344.7 ps at SS). The next layout must give that buffer a via within half the strap pitch without a new route of its net, for example by a placement keep-out at row ends beside the SRAM columns for the tree's first buffers, ahead of the clock tree.
-- Thin margins at the top: flat timing's setup of +3.3 ps at SS is inside `u_port4` (the elastic buffer's read pointer into the classifier's word register), which reads +11.9 ps in the partition's own sign-off, and the SRAMs behind tap 4 run less far ahead of the flops' mean than the plan's 80 ps (*Plan*, Clock plan).
+- Thin margins at the top (run `make-signoff-3`): core skew of 98.7 ps at SS against 100 ps, flat timing's setup of +3.3 ps at SS inside `u_port4` (the elastic buffer's read pointer into the classifier's word register), which reads +11.9 ps in the partition's own sign-off, and SRAM clock pins as little as 67.4 ps ahead of the flops' mean at SS, against the plan's 80 ps.
 - Mutants 32 (`ibuf_writer`) and 6 (`ibuf_rx_in`) survive in the top's mutants check, which passes. Mutant 32 only holds the end word of a frame for one cycle when the previous frame's descriptor is pushed in that cycle, which the specification does not time, and mutant 6 flips a bit of a restart word's empty field that nothing reads. No test was added, and the record of run `top-hold-1` gives the reasoning.
 - Mutant 27 survives in the partition's mutants check, which passes (run `make-signoff-3`). It holds `rx_clear` at 1 in the receive side's flush condition of `ibuf_elastic`. By reasoning, it differs from the design only when a core reset of one or two cycles lets both of the core side's handshake levels reach the receive side in the same receive edge: the receive side then flushes one receive cycle early, while it still accepts words, and the port reopens one receive cycle early. A core reset clears `ENABLE`, so nothing at the ports shows it. A trial bench of the partition with an assertion on that internal condition caught it on RTL, but the mutants check simulates a flat netlist without those names, so the trial was not kept and no test was added.
 - A frame whose first word meets a full elastic buffer is lost without a count (*Interface*, Receive port). The write budget keeps the buffer from filling at line rate (*Plan*), and the bench's `runts` run checks it with back-to-back runts, but no counter would show such a loss.
