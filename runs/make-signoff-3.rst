@@ -177,7 +177,7 @@ The flow's timing after the round gave setup +11.3 ps at SS and hold +7.0 ps at 
 
 The early branch's first buffer still stands at the row's end, now alone, and its drop fell from 13.5 to 10.8 mV.
 It was run with ``--record``, so the record check wrote the figures to ``runs/signoff.csv`` and compared none.
-Flat timing of the hierarchy, the scan flush of the hierarchy, the reset check and the target scripts passed, run outside ``make signoff`` in the same clone. The target scripts read the core clock's skew over all 19,369 core flops as 98.7 ps at SS (393.7 to 492.4 ps) and 89.1 ps at FF, where the hold stage's layout had read 109.0 ps at SS with ``u_core_reset_sync``'s first flop on a branch net 38 ps ahead of the rest, and the top's drop added to the partition's as 1.77% on VDD against 2%.
+Flat timing of the hierarchy, the scan flush of the hierarchy, the reset check and the target scripts passed, run outside ``make signoff`` in the same clone. The target scripts read the core clock's skew over all 19,369 core flops as 98.7 ps at SS (393.7 to 492.4 ps) and 89.1 ps at FF, where the hold stage's layout had read 109.0 ps at SS (on the layout of the first hold round, ``u_core_reset_sync``'s first flop, clocked from a branch net of the trunk, read 38 ps ahead of every other core flop in flat timing), and the top's drop added to the partition's as 1.77% on VDD against 2%.
 
 ==========================  ==========================  ==========================
 Top, sign-off               hold stage's layout         final layout
