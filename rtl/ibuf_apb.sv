@@ -42,6 +42,8 @@ module ibuf_apb (
   logic        request;
   logic        response;         // pready before the reset gate
   logic        error;
+  logic        request_new;      // request raised at the last edge
+  logic        withdrawn;        // request withdrawn at the last edge
   logic        held_write;
   logic [11:0] held_addr;
   logic [31:0] held_wdata;
@@ -92,14 +94,23 @@ module ibuf_apb (
   // cycles in which the reset synchronizer still holds the interface after presetn rises.
   assign start = psel && !response && apb_state == APB_IDLE;
 
+  // core_running and ack_seen show the core side as it was two edges ago. A request is
+  // withdrawn only on a core reset seen at or after the edge that raised it, because an
+  // older one cannot have touched it. After a withdrawal the request is raised again one
+  // edge later at the earliest, so that an acknowledge of the withdrawn request that is
+  // still in its synchronizer has shown and gone before the new request waits on one.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       apb_state <= APB_IDLE;
       request <= 1'b0;
+      request_new <= 1'b0;
+      withdrawn <= 1'b0;
       response <= 1'b0;
       error <= 1'b0;
       prdata <= '0;
     end else begin
+      request_new <= 1'b0;
+      withdrawn <= 1'b0;
       response <= 1'b0;
       error <= 1'b0;
 
@@ -111,6 +122,7 @@ module ibuf_apb (
             prdata <= '0;
           end else if (start && !ack_seen) begin
             request <= 1'b1;
+            request_new <= 1'b1;
             apb_state <= APB_REQUEST;
           end else if (start) begin
             apb_state <= APB_WAIT;
@@ -118,8 +130,9 @@ module ibuf_apb (
         end
 
         APB_WAIT: begin
-          if (!ack_seen && core_running) begin
+          if (!ack_seen && core_running && !withdrawn) begin
             request <= 1'b1;
+            request_new <= 1'b1;
             apb_state <= APB_REQUEST;
           end
         end
@@ -127,8 +140,9 @@ module ibuf_apb (
         APB_REQUEST: begin
           // A core reset seen here may have cleared an acknowledge on its way, so the
           // request is withdrawn and raised again once the core runs.
-          if (!core_running) begin
+          if (!core_running && !request_new) begin
             request <= 1'b0;
+            withdrawn <= 1'b1;
             apb_state <= APB_WAIT;
           end else if (ack_seen) begin
             request <= 1'b0;
