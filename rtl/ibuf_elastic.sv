@@ -87,9 +87,14 @@ module ibuf_elastic
   assign rx_flush = rx_clear && flush_request_rx;
 
   // A receive reset is held as a request until a flush has zeroed both pointers.
+  // The receive side also stays stopped for the two edges after each flush. In the first
+  // two edges of a clock that starts after power-up, rx_reset_n and the synchronized core
+  // levels still show power-up values, and a flush made on them can let the core side
+  // out of its clear state. By the third edge the receive reset has crossed and holds
+  // the side stopped, so no word is written before the core side clears again.
   always_ff @(posedge rx_clk) begin
     rx_request <= !rx_reset_n || (rx_request && !rx_flush);
-    rx_clear <= !rx_reset_n || rx_request || core_clear_rx;
+    rx_clear <= !rx_reset_n || rx_request || core_clear_rx || rx_flush || rx_flushed;
     rx_flushed <= rx_flush;
   end
 
