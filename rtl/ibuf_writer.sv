@@ -85,6 +85,9 @@ module ibuf_writer
   logic                      push_valid;
   logic                      push_class;
   logic [1:0]                push_owned;      // bank still holds a word of the frame to push
+  logic                      held_valid;      // last stored word, not yet sent to its bank
+  logic                      held_bank;
+  logic [PAIR_BITS-1:0]      held_pair;
 
   // WORD DECODE
   logic                 this_class;
@@ -101,6 +104,8 @@ module ibuf_writer
   logic [1:0]           pending;
   logic [1:0]           room;
   logic                 push_fire;
+  logic                 release_held;
+  logic                 send_now;
   logic                 take;
 
   assign this_class = word_first ? word_class : frame_class;
@@ -120,15 +125,24 @@ module ibuf_writer
   assign runt = length < 12'(MIN_FRAME_BYTES);
 
   // The end word of a runt or of an errored frame is not stored, because the frame is
-  // rewound anyway. Every frame starts in bank 0, so storing it would load that bank
-  // alone with back-to-back one-word frames, faster than its handshake drains.
+  // rewound anyway.
   assign store = storing && !word_abort && index < STORE_LIMIT && !(word_last && (word_error || runt));
   assign oversize = index >= STORE_LIMIT;
   assign good_end = storing && !word_abort && word_last && !word_error && !runt && !oversize;
   assign push_fire = push_valid && push_owned == 2'b00;
 
+  // A stored word waits in the held register until the next word shows that its frame
+  // goes on, and is dropped if the frame ends in error, as a runt or by a start of frame.
+  // Every frame starts in bank 0, so writing the last word of such frames would load that
+  // bank alone with back-to-back one-word frames, faster than its handshake drains. Only
+  // the end word of a good frame goes to its bank at once.
+  assign release_held = held_valid && !word_abort && (!word_last || good_end);
+  assign send_now = store && good_end;
+
   assign word_ready = word_abort
-                   || ((!store || !pending[bank]) && (!good_end || !push_valid || push_fire));
+                   || ((!release_held || !pending[held_bank])
+                    && (!send_now || !pending[bank])
+                    && (!good_end || !push_valid || push_fire));
   assign take = word_valid && word_ready;
 
   // FRAME STATE
@@ -206,13 +220,48 @@ module ibuf_writer
     assign ring_fill[class_index] = {pairs, 1'b0};
   end
 
+  // HELD WORD
+  logic                 hold_load;
+  logic                 held_clk;
+  logic [WORD_BITS-1:0] held_data;
+
+  assign hold_load = take && store && !good_end;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      held_valid <= 1'b0;
+      held_bank <= 1'b0;
+      held_pair <= '0;
+    end else if (hold_load) begin
+      held_valid <= 1'b1;
+      held_bank <= bank;
+      held_pair <= pair;
+    end else if (take && (frame_done || release_held)) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  ibuf_clock_gate u_held_gate (
+    .clk(core_clk),
+    .enable(hold_load),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= word_data;
+  end
+
   // BANK WRITE PORTS
   // Address and data are the only write register, because the bank takes them straight
   // to the SRAM pins. They must hold while req differs from ack.
+  logic [1:0] from_held;
   logic [1:0] bank_load;
 
-  assign bank_load[0] = take && store && !bank;
-  assign bank_load[1] = take && store && bank;
+  assign from_held[0] = take && release_held && !held_bank;
+  assign from_held[1] = take && release_held && held_bank;
+  assign bank_load[0] = from_held[0] || (take && send_now && !bank);
+  assign bank_load[1] = from_held[1] || (take && send_now && bank);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -237,8 +286,8 @@ module ibuf_writer
     );
 
     always_ff @(posedge bank_clk) begin
-      address <= pair;
-      data <= word_data;
+      address <= from_held[bank_index] ? held_pair : pair;
+      data <= from_held[bank_index] ? held_data : word_data;
     end
 
     assign bank_addr[bank_index] = address;
