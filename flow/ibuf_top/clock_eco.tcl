@@ -43,71 +43,7 @@ foreach {net iterm slew} [clock_sinks] {
 utl::info FLW 580 "[dict size $slow_nets] clock nets with a pin over $limit ps at TT"
 
 # TRUNK BUFFERS AT ROW ENDS
-# Feeds are the VDD vias from the M2 rails up, found in the database.
-set feeds {}
-foreach swire [[$block findNet VDD] getSWires] {
-  foreach sbox [$swire getWires] {
-    if {![$sbox isVia]} {
-      continue
-    }
-    set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
-    if {[[$via getBottomLayer] getName] eq "M2"} {
-      lappend feeds [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-    }
-  }
-}
-if {[llength $feeds] == 0} {
-  utl::error FLW 586 "no VDD via from M2 in the database"
-}
-# A buffer between two vias is at most half the M5 strap pitch from one.
-set strap_pitch [expr {5.4 * $um}]
-set moves {}
-foreach inst [$block getInsts] {
-  if {![string match {BUFx1[26]f_*} [[$inst getMaster] getName]] && ![string match {BUFx24_*} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  if {[$output getNet] eq "NULL" || ![string match *core_clock_root* [[$output getNet] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set row_box ""
-  foreach row [$block getRows] {
-    set candidate [$row getBBox]
-    if {$centre_x > [$candidate xMin] && $centre_x < [$candidate xMax] &&
-        $centre_y > [$candidate yMin] && $centre_y < [$candidate yMax]} {
-      set row_box $candidate
-      break
-    }
-  }
-  if {$row_box eq ""} {
-    utl::error FLW 587 "clock buffer [$inst getName] stands on no row"
-  }
-  set left {}
-  set right {}
-  foreach {x y} $feeds {
-    if {$y < [$box yMin] - $um / 10 || $y > [$box yMax] + $um / 10 || $x < [$row_box xMin] || $x > [$row_box xMax]} {
-      continue
-    }
-    if {$x < $centre_x} {
-      lappend left $x
-    } else {
-      lappend right $x
-    }
-  }
-  if {[llength $left] && [llength $right]} {
-    continue
-  }
-  if {[llength $left] == 0 && [llength $right] == 0} {
-    utl::error FLW 588 "clock buffer [$inst getName] has no VDD via on its row"
-  }
-  set target [expr {[llength $left] ? [tcl::mathfunc::max {*}$left] : [tcl::mathfunc::min {*}$right]}]
-  if {abs($target - $centre_x) > $strap_pitch / 2} {
-    lappend moves $inst $target
-  }
-}
+set moves [row_end_buffers {*core_clock_root*} {BUFx1[26]f_* BUFx24_*}]
 utl::info FLW 589 "[expr {[llength $moves] / 2}] trunk buffers stand between a row end and their rail's first via"
 
 if {[dict size $slow_nets] == 0 && [llength $moves] == 0} {

@@ -470,6 +470,42 @@ for {set round 0} {$round < 2} {incr round} {
 balance_scan_clock $step_delay $delay_master
 
 legalize_chains
+
+# TRUNK BUFFERS AT ROW ENDS
+# Strong buffers of the ungated trunk and of the early branch switch in every
+# cycle. Those at a row end, beyond their rail's first via, move onto it
+# before any wire is routed, and the legalizer then keeps them within a few
+# sites of it.
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+set moved {}
+foreach {inst target} [row_end_buffers {*core_clock_root* *core_clock_early* early_tap_net_*} {BUFx12* BUFx16f_* BUFx24_*}] {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x [expr {(($target - [[$inst getMaster] getWidth] / 2) / $site_width) * $site_width}]
+  utl::info FLW 315 [format "%s moves from x %.3f um towards the via at %.3f um" [$inst getName] \
+    [expr {double([[$inst getBBox] xMin]) / $um}] [expr {double($target) / $um}]]
+  $inst setLocation $x [[$inst getBBox] yMin]
+  lappend moved $inst $target
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement -max_displacement {40 40}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach {inst target} $moved {
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $target) / double($um)}]
+  if {$distance > 2.7} {
+    utl::warn FLW 316 [format "%s stands %.2f um from its via after legalization" [$inst getName] $distance]
+  }
+}
+utl::info FLW 317 "[expr {[llength $moved] / 2}] trunk buffers moved off row ends"
 estimate_parasitics -placement
 puts "after balancing"
 report_insertion

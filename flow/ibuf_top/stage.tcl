@@ -449,3 +449,91 @@ proc split_long_leaves {pattern} {
   }
   utl::info FLW 212 "$split leaf nets of $pattern over 40 um split in two"
 }
+
+# Strong clock buffers that stand between a row end and their rail's first
+# VDD via draw their current through the 18 nm M2 rail alone, and the top's
+# worst drop sat under such buffers beside the SRAM columns (run
+# make-signoff-3). Returns each such buffer on the named nets, with the x of
+# the via that it should stand on. A buffer between two vias is at most half
+# the M5 strap pitch from one.
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc row_end_buffers {net_patterns master_patterns} {
+  set block [ord::get_db_block]
+  set um [$block getDbUnitsPerMicron]
+  set feeds {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+      if {[[$via getBottomLayer] getName] eq "M2"} {
+        lappend feeds [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      }
+    }
+  }
+  if {[llength $feeds] == 0} {
+    utl::error FLW 586 "no VDD via from M2 in the database"
+  }
+  set strap_pitch [expr {5.4 * $um}]
+
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![matches_any [[$inst getMaster] getName] $master_patterns]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {![matches_any [[$output getNet] getName] $net_patterns]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_box ""
+    foreach row [$block getRows] {
+      set candidate [$row getBBox]
+      if {$centre_x > [$candidate xMin] && $centre_x < [$candidate xMax] &&
+          $centre_y > [$candidate yMin] && $centre_y < [$candidate yMax]} {
+        set row_box $candidate
+        break
+      }
+    }
+    if {$row_box eq ""} {
+      utl::error FLW 587 "clock buffer [$inst getName] stands on no row"
+    }
+    set left {}
+    set right {}
+    foreach {x y} $feeds {
+      if {$y < [$box yMin] - $um / 10 || $y > [$box yMax] + $um / 10 || $x < [$row_box xMin] || $x > [$row_box xMax]} {
+        continue
+      }
+      if {$x < $centre_x} {
+        lappend left $x
+      } else {
+        lappend right $x
+      }
+    }
+    if {[llength $left] && [llength $right]} {
+      continue
+    }
+    if {[llength $left] == 0 && [llength $right] == 0} {
+      utl::error FLW 588 "clock buffer [$inst getName] has no VDD via on its row"
+    }
+    set target [expr {[llength $left] ? [tcl::mathfunc::max {*}$left] : [tcl::mathfunc::min {*}$right]}]
+    if {abs($target - $centre_x) > $strap_pitch / 2} {
+      lappend moves $inst $target
+    }
+  }
+  return $moves
+}
