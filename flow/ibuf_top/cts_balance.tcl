@@ -365,6 +365,48 @@ for {set round 0} {$round < 2} {incr round} {
     $delayed [llength $leaves] $leaf_target [lindex $sorted 0] [lindex $sorted end]]
 }
 
+# REGISTERS ON BRANCH NETS
+# The builder can hang a register on a branch net beside the next level's
+# buffers, where it is clocked a level early. In run make-signoff-3 the first
+# flop of u_core_reset_sync sat on such a net, and flat timing of the first
+# hold round's layout read it 38 ps ahead of every other core flop. Each such
+# register gets a delay chain of its own up to the leaves' target.
+set arrivals [register_arrivals]
+set delayed 0
+foreach entry [tree_nets] {
+  set net [lindex $entry 0]
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [string map {\\ ""} [[$iterm getInst] getName]]
+    if {[dict exists $arrivals $name]} {
+      lappend registers $iterm [dict get $arrivals $name]
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  foreach {iterm arrival} $registers {
+    set count [expr {int(round(($leaf_target - $arrival) / $step_delay))}]
+    if {$count > 0} {
+      set prefix [string map {/ _ [ _ ] _ . _ \\ ""} "[[$iterm getInst] getName]_clock_delay"]
+      delay_chain $iterm $count $delay_master $prefix
+      utl::info FLW 318 [format "%s on branch net %s at %.1f ps gets %d delay buffers" \
+        [[$iterm getInst] getName] [$net getName] $arrival $count]
+      incr delayed
+    }
+  }
+}
+if {$delayed} {
+  legalize_chains
+  estimate_parasitics -placement
+}
+
 # PARTITION PINS
 # The macro tree reaches the eight pins some 50 ps apart. Each early pin gets
 # a delay chain of its own up to the latest one.
