@@ -34,7 +34,7 @@ Data flow
 
 - Each partition registers its 135 MAC inputs on ``rx_clk`` and writes valid words into a 32-word Gray-pointer elastic buffer.
 - On the core clock the partition pops one word a cycle, classifies the frame by VLAN PCP, decides admission at the first word and checks the length.
-- The writer offers each word to bank ``j mod 2`` of its port at the top and keeps it in its output flops until the bank acknowledges it. The elastic buffer is therefore the write queue.
+- The writer holds each stored word until the next word shows that its frame goes on, then offers it to bank ``j mod 2`` of its port at the top and keeps it in its output flops until the bank acknowledges it. The last word of a good frame is offered at once, and the last word of a frame that ends in error, as a runt or at a start of frame is never written. The elastic buffer is therefore the write queue.
 - When every word of a good frame has been written, the writer pushes ``{pair address, length}`` into the class queue. Both queue heads are presented to the top.
 - The packer picks one new frame per slot from the sixteen heads by deficit-weighted priority, plans the bank reads, and the crossbar assembles the slot from the registered read data.
 - The top reports the last read of each frame on ``rd_done``, and only then does the partition release its ring space.
@@ -392,7 +392,9 @@ Both banks of its port are then busy for 63 cycles while 63 x 0.39 = 24.6 words 
 One such read from an empty buffer leaves about 24 words, and a second read back to back would overflow the 32-word buffer after about 20 more cycles.
 The port therefore raises ``wrq_high`` at 24 words, and while any port has it raised S0 leaves one cycle in four free.
 A free cycle writes one word to each bank, so the port drains 0.5 words a cycle against 0.39 arriving.
-Every frame starts in bank 0, and the writer does not store the end word of a runt or of a frame with the error flag, so at most three of every five arriving words go to one bank (a 5-word frame).
+Every frame starts in bank 0, and only a good frame has its last word written.
+A frame of k words that ends at the next start of frame writes only its words 0 to k-2, and one whose end word carries an error or makes it a runt only words 0 to k-3, so bank 0 takes at most half of such a frame's words, and a one-word frame writes nothing.
+A good frame has at least four words, and a 5-word frame puts three of its five words in bank 0, so at most three of every five arriving words go to one bank.
 That bank then takes at most 0.6 x 0.39 = 0.234 words a cycle, within the 0.33 of its handshake and the 0.25 of the free cycles, and the port drains at least 0.25 / 0.6 = 0.42 words a cycle in the free cycles.
 
 =================================================================  ===========  =============
