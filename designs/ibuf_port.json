@@ -66,7 +66,10 @@
       "+test=sched",
       "+test=powerup +verilator+rand+reset+2 +verilator+seed+9",
       "+test=runts",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=apb_resume",
+      "+test=restarts",
+      "+test=late_clocks +verilator+rand+reset+2 +verilator+seed+15"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

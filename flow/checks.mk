@@ -69,6 +69,32 @@ powerup-seeds: $(LINT_DIR)/icg_stand_in.sv
 	if [ -n "$$failed" ]; then echo "FAIL powerup-seeds: seeds$$failed, logs in $(POWERUP_BUILD)"; exit 1; fi; \
 	echo "PASS powerup-seeds: $(words $(POWERUP_SEEDS)) random starts, no counter moved on a stopped port"
 
-.PHONY: reset-x scan-flush-port scan-flush-top sched-long powerup-seeds
+# LATE RECEIVE CLOCK SEEDS
+# The bench's late_clocks run starts seven receive clocks after ENABLE, each
+# with its MAC sending under a held receive reset, from a random register
+# start. CI runs one seed. This run, outside CI, builds the same bench and
+# runs 100 seeds, 8 at a time, and fails if any run fails or gives no verdict.
+LATE_CLOCKS_BUILD := $(CHECKS_BUILD)/late_clocks_seeds
+LATE_CLOCKS_SEEDS := $(shell seq 1 100)
+
+late-clocks-seeds: $(LINT_DIR)/icg_stand_in.sv
+	rm -rf $(LATE_CLOCKS_BUILD)
+	mkdir -p $(LATE_CLOCKS_BUILD)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module ibuf_tb \
+	  -j 4 -Mdir $(LATE_CLOCKS_BUILD)/obj $(RTL_FILES) model/ibuf_model_pkg.sv tb/ibuf_tb.sv \
+	  tb/fakeram_256x128.v $(LINT_DIR)/icg_stand_in.sv > $(LATE_CLOCKS_BUILD)/build.log 2>&1 || \
+	  { tail -20 $(LATE_CLOCKS_BUILD)/build.log; exit 1; }
+	@printf '%s\n' $(LATE_CLOCKS_SEEDS) | xargs -P 8 -I{} sh -c \
+	  '$(LATE_CLOCKS_BUILD)/obj/Vibuf_tb +test=late_clocks +verilator+rand+reset+2 +verilator+seed+{} +period_ns=1.0 \
+	  > $(LATE_CLOCKS_BUILD)/seed_{}.log 2>&1; echo $$? > $(LATE_CLOCKS_BUILD)/seed_{}.code'
+	@failed=""; for seed in $(LATE_CLOCKS_SEEDS); do \
+	  log=$(LATE_CLOCKS_BUILD)/seed_$$seed.log; \
+	  if [ "$$(cat $(LATE_CLOCKS_BUILD)/seed_$$seed.code)" != 0 ] || ! grep -q -x 'BENCH PASS' $$log || \
+	    grep -q -E 'BENCH FAIL|Assertion failed|%Error' $$log; then failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL late-clocks-seeds: seeds$$failed, logs in $(LATE_CLOCKS_BUILD)"; exit 1; fi; \
+	echo "PASS late-clocks-seeds: $(words $(LATE_CLOCKS_SEEDS)) random starts, no word taken under a receive reset"
+
+.PHONY: reset-x scan-flush-port scan-flush-top sched-long powerup-seeds late-clocks-seeds
 
 .DEFAULT_GOAL := $(CHECKS_GOAL)

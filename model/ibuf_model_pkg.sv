@@ -53,6 +53,8 @@ package ibuf_model_pkg;
     bit may_vanish;                              // the core side may never see it
     bit may_cut;                                 // a receive reset may cut it off
     bit cut;                                     // cut off for certain
+    int restart_at;                              // word that the next start of frame replaces, 0 for none
+    bit restarted;                               // ended at restart_at by the next start of frame
     bit started;
     bit delivered;
     bit skipped;
@@ -300,7 +302,8 @@ package ibuf_model_pkg;
         masks.push_back(kind_mask);
         return;
       end
-      if (f.may_vanish || f.may_cut || f.cut) masks.push_back('0);
+      // A frame ended by the next start of frame reaches the core side with its first word, so it is always counted.
+      if (f.may_vanish || f.may_cut || f.cut && !f.restarted) masks.push_back('0);
       if (f.may_cut || f.cut) begin
         bit [NUM_COUNTERS-1:0] cut_mask = '0;
         cut_mask[COUNT_RX] = 1;

@@ -176,9 +176,18 @@ module ibuf_tb;
     end
   end
 
+  // pclk_slip lengthens the next half period once, to move pclk against the core clock.
+  real pclk_slip = 0.0;
+
   initial begin
     #0.7;
-    forever #(PCLK_HALF_NS) pclk = ~pclk;
+    forever begin
+      real half;
+      half = PCLK_HALF_NS + pclk_slip;
+      pclk_slip = 0.0;
+      #(half);
+      pclk = ~pclk;
+    end
   end
 
   // FRAMES
@@ -263,6 +272,7 @@ module ibuf_tb;
     end
     if (tx_current[p] != null && tx_word[p] == tx_restart_at[p] && (tx_queue[p].size() != 0 || auto_traffic[p])) begin
       tx_current[p].cut = 1'b1;
+      tx_current[p].restarted = tx_current[p].restart_at > 0;
       tx_current[p].end_time = $time;
       tx_current[p] = null;
       tx_gap[p] = 0;
@@ -285,6 +295,7 @@ module ibuf_tb;
       tx_restart_at[p] = 0;
       if (restart_percent[p] > 0 && f.words() > 2 && $urandom_range(99) < restart_percent[p])
         tx_restart_at[p] = 1 + $urandom_range(f.words() - 3);
+      if (f.restart_at > 0) tx_restart_at[p] = f.restart_at;
       if (rx_in_reset[p] || !core_rst_n)
         scoreboard.ports[p].start_frame(f, ENABLE_OFF, $time);
       else if (fresh || rx_recovery[p] > 0)
@@ -1647,6 +1658,248 @@ module ibuf_tb;
     $display("reads across a short core reset: %0d served before it, %0d after it, %0d refused", served_before, served_after, refused);
   endtask
 
+  // TEST: APB ACCESS RIGHT AFTER A SHORT CORE RESET
+  // Every reset length from two to eight core cycles meets every setup phase from 0 to 40 core
+  // cycles after core_rst_n rises. Both reset edges sit at a random point of the core cycle, and
+  // pclk slips against the core clock before each round. Reads of top registers, reads of port
+  // registers, which answer four core cycles later, and writes take turns. Each read register
+  // holds a written value before the reset, so a read returns either it or the reset value.
+  localparam int SHORT_RESET_MIN = 2;
+  localparam int SHORT_RESET_MAX = 8;
+  localparam int RESUME_OFFSETS = 41;
+  localparam int RESUME_LEAD_EDGES = 6;
+  localparam int REFUSE_CORE_CYCLES = 5;
+  localparam int REFUSE_PCLKS = 3;
+
+  typedef enum int {TOP_READ, PORT_READ, ACCESS_WRITE} resume_kind_t;
+
+  int resume_served;
+  int resume_refused;
+  int resume_earlier;
+
+  task automatic resume_round(int length, int offset, resume_kind_t kind);
+    logic [11:0] address;
+    logic [31:0] written;
+    logic [31:0] reset_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit write = kind == ACCESS_WRITE;
+    bit error;
+    bit top = kind == TOP_READ || kind == ACCESS_WRITE && offset % 2 == 0;
+    realtime lead_time;
+    realtime rise_time;
+    realtime taken_time;
+    string what;
+
+    // Target register and its values
+    if (top) begin
+      int q = $urandom_range(NUM_QUEUES - 1);
+      address = quantum_reg(q);
+      reset_value = QUANTUM_RESET;
+      written = 1 + $urandom_range(1998);
+      value = 1 + $urandom_range(1998);
+    end else begin
+      int p = $urandom_range(NUM_PORTS - 1);
+      address = port_reg(p, PREG_THRESH_LOW);
+      reset_value = THRESH_RESET;
+      written = 131 + $urandom_range(800);
+      value = 131 + $urandom_range(800);
+    end
+    what = $sformatf("%s of %03h, reset of %0d core cycles, setup phase %0d core cycles after it",
+                     write ? "write" : "read", address, length, offset);
+    if (!write) reg_write(address, written);
+
+    // Fresh phase between pclk and the core clock
+    pclk_slip = 0.01 * $urandom_range(99);
+    repeat (3) @(posedge pclk);
+
+    // Setup phase RESUME_LEAD_EDGES pclk edges from here, reset placed back from it
+    lead_time = $realtime;
+    rise_time = lead_time + RESUME_LEAD_EDGES * 2 * PCLK_HALF_NS - offset * core_period - 0.01 * $urandom_range(99);
+    fork
+      begin
+        repeat (RESUME_LEAD_EDGES - 1) @(posedge pclk);
+        apb_access(write, address, value, data, error);
+      end
+      begin
+        @(posedge psel);
+        taken_time = $realtime + 2 * PCLK_HALF_NS;
+      end
+      begin
+        #(rise_time - length * core_period - $realtime);
+        core_rst_n <= 1'b0;
+        enable_state = ENABLE_OFF;
+        credit_tracking = 1'b0;
+        #(length * core_period);
+        core_rst_n <= 1'b1;
+      end
+    join
+    wait_cycles(RESET_SETTLE_CYCLES);
+    wait_apb_sees_core();
+    settle_core_reset();
+
+    // Outcome of the access
+    if (error) begin
+      resume_refused++;
+      if (taken_time > rise_time + REFUSE_CORE_CYCLES * core_period + REFUSE_PCLKS * 2 * PCLK_HALF_NS)
+        fail($sformatf("%s: taken at %0t, %0.1f ns after the reset ended, completed with pslverr",
+                       what, taken_time, taken_time - rise_time));
+    end else if (write) begin
+      resume_served++;
+    end else if (data == written) begin
+      resume_earlier++;
+    end else if (data == reset_value) begin
+      resume_served++;
+    end else begin
+      fail($sformatf("%s: returned %08h, neither %08h written before the reset nor its reset value %08h",
+                     what, data, written, reset_value));
+    end
+
+    // Register afterwards
+    expect_reg(address, write && !error ? value : reset_value, $sformatf("register after the %s", what));
+  endtask
+
+  task automatic test_apb_resume();
+    for (int offset = 0; offset < RESUME_OFFSETS; offset++)
+      for (int length = SHORT_RESET_MIN; length <= SHORT_RESET_MAX; length++)
+        resume_round(length, offset, resume_kind_t'((offset + length) % 3));
+    $display("accesses after a short core reset: %0d served, %0d refused, %0d reads with the value from before it",
+             resume_served, resume_refused, resume_earlier);
+  endtask
+
+  // TEST: FRAMES ENDED BY THE NEXT START OF FRAME
+  // Each frame is one word longer than the words sent of it, so no word carries rx_eop.
+  // Every such frame must be counted. A full elastic buffer shows as a frame counted nowhere,
+  // because the start word that meets it is lost, or as a following frame that is not sent.
+  localparam int RESTARTS = 300;
+  localparam int RESTART_RELEASE_CYCLES = 1230;
+  localparam int RESTART_RELEASE_STEP = 50;
+
+  int restart_rounds = 6;
+
+  task automatic wait_frame_sent(frame f, int limit, string what);
+    int waited = 0;
+    while (!f.delivered) begin
+      @(posedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s was not sent within %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic frame restart_frame(int p, int words_sent, bit high);
+    frame f = class_frame(p, 16 * words_sent + 1 + $urandom_range(14), high);
+    f.restart_at = words_sent;
+    return f;
+  endfunction
+
+  task automatic check_restart_counts(string phase, int restarts, int others, output longint unsigned values [NUM_COUNTERS]);
+    longint unsigned counted;
+    read_counters(0, values);
+    counted = values[COUNT_ERROR] + values[COUNT_DROP_LOW] + values[COUNT_DROP_HIGH] + values[COUNT_STORED];
+    $display("%s: RX_FRAMES %0d, ERROR_FRAMES %0d, DROP_LOW %0d, DROP_HIGH %0d, STORED_FRAMES %0d of %0d frames ended by a start of frame and %0d others",
+             phase, values[COUNT_RX], values[COUNT_ERROR], values[COUNT_DROP_LOW], values[COUNT_DROP_HIGH],
+             values[COUNT_STORED], restarts, others);
+    if (values[COUNT_RX] != restarts + others)
+      fail($sformatf("%s: RX_FRAMES counted %0d of %0d frames", phase, values[COUNT_RX], restarts + others));
+    if (counted != restarts + others)
+      fail($sformatf("%s: %0d of %0d frames counted in ERROR_FRAMES, DROP_LOW, DROP_HIGH or STORED_FRAMES",
+                     phase, counted, restarts + others));
+    if (values[COUNT_RUNT] != 0 || values[COUNT_OVERSIZE] != 0)
+      fail($sformatf("%s: RUNT_FRAMES %0d and OVERSIZE_FRAMES %0d with no runt or oversize frame ended",
+                     phase, values[COUNT_RUNT], values[COUNT_OVERSIZE]));
+    scoreboard.ports[0].check_counters(values);
+  endtask
+
+  task automatic test_restarts();
+    frame closing;
+    longint unsigned values [NUM_COUNTERS];
+
+    gap_min[0] = 0;
+    gap_max[0] = 0;
+
+    // One word per frame on consecutive receive cycles, then a 200-byte frame in the next cycle
+    enable_block();
+    for (int i = 0; i < RESTARTS; i++) send(0, restart_frame(0, 1, 1'($urandom)));
+    closing = class_frame(0, 200, 1'b0);
+    send(0, closing);
+    wait_ports_idle();
+    wait_frame_sent(closing, 5000, "the 200-byte frame after the one-word frames");
+    wait_quiet(50, 5000);
+    check_restart_counts("one word per frame", RESTARTS, 1, values);
+    if (values[COUNT_ERROR] != RESTARTS)
+      fail($sformatf("ERROR_FRAMES counted %0d of %0d frames of one word", values[COUNT_ERROR], RESTARTS));
+
+    // Three words per frame while the downstream lets go four long frames, released 50 cycles
+    // later each round. Frames that meet the low ring above its threshold are dropped at admission.
+    core_reset(3);
+    set_ring_split(0, 128);
+    set_threshold(0, CLASS_LOW, 258);
+    enable_block();
+    for (int round = 0; round < restart_rounds; round++) begin
+      ds_mode = DS_STALL;
+      for (int i = 0; i < 3; i++) send(0, class_frame(0, MAX_FRAME_BYTES, 1'b0));
+      send(0, class_frame(0, MAX_FRAME_BYTES, 1'b1));
+      for (int i = 0; i < RESTARTS; i++) send(0, restart_frame(0, 3, 1'($urandom)));
+      closing = class_frame(0, 64, round % 2 == 1);
+      send(0, closing);
+      wait_cycles(RESTART_RELEASE_CYCLES + RESTART_RELEASE_STEP * round);
+      ds_mode = DS_DRAIN;
+      wait_ports_idle();
+      wait_frame_sent(closing, 5000, $sformatf("round %0d: the 64-byte frame after the three-word frames", round));
+      wait_quiet(50, 5000);
+    end
+    check_restart_counts($sformatf("three words per frame, %0d rounds", restart_rounds), restart_rounds * RESTARTS,
+                         restart_rounds * 5, values);
+  endtask
+
+  // TEST: RECEIVE CLOCKS THAT START AFTER ENABLE
+  // Run with +verilator+rand+reset+2 like test_powerup. The MAC of each late port sends four
+  // frames from the first receive edge while rxN_rst_n is still low, and the reset ends 4 to 12
+  // receive cycles after the last word. None of those words may be taken.
+  localparam int LATE_PORTS [7] = '{0, 1, 2, 3, 4, 5, 6};
+  localparam int EARLY_PORT = 7;
+  localparam int LATE_FRAMES = 4;
+
+  task automatic test_late_clocks();
+    enable_block();
+    min_length[EARLY_PORT] = 64;
+    max_length[EARLY_PORT] = 160;
+    auto_traffic[EARLY_PORT] = 1'b1;
+    wait_cycles(400);
+    foreach (LATE_PORTS[i]) expect_port_silent(LATE_PORTS[i], "with its receive clock stopped since power-up");
+
+    // Each clock starts with frames waiting and its receive reset held
+    foreach (LATE_PORTS[i]) begin
+      int p = LATE_PORTS[i];
+      int words = 0;
+      gap_min[p] = 0;
+      gap_max[p] = 0;
+      for (int k = 0; k < LATE_FRAMES; k++) begin
+        int frame_words = 1 + $urandom_range(3);
+        frame f = class_frame(p, 16 * frame_words - $urandom_range(frame_words == 1 ? 1 : 15), 1'($urandom));
+        send(p, f);
+        words += f.words();
+      end
+      rx_reset_cycles[p] = words + 4 + $urandom_range(8);
+      $display("port %0d receive clock starts at %0t with %0d words sent under %0d cycles of receive reset",
+               p, $time, words, rx_reset_cycles[p]);
+      rx_clock_stopped[p] = 1'b0;
+      wait_cycles(1 + $urandom_range(40));
+    end
+    foreach (LATE_PORTS[i])
+      while (rx_reset_cycles[LATE_PORTS[i]] != 0) @(posedge core_clk);
+    wait_cycles(600);
+    foreach (LATE_PORTS[i]) expect_port_silent(LATE_PORTS[i], "after words sent under its receive reset");
+    wait_ports_idle();
+
+    // Traffic on every port
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int i = 0; i < 6; i++) send(p, class_frame(p, 64 + 23 * i, (p + i) % 2 == 1));
+    wait_ports_idle();
+  endtask
+
   // RUN
   initial begin
     $timeformat(-9, 0, " ns", 0);
@@ -1655,7 +1908,9 @@ module ibuf_tb;
     void'($value$plusargs("queue_idle_cycles=%d", queue_idle_cycles));
     void'($value$plusargs("runt_rounds=%d", runt_rounds));
     void'($urandom(seed));
+    void'($value$plusargs("restart_rounds=%d", restart_rounds));
     if (test_name == "powerup") foreach (STOPPED_PORTS[i]) rx_clock_stopped[STOPPED_PORTS[i]] = 1'b1;
+    if (test_name == "late_clocks") foreach (LATE_PORTS[i]) rx_clock_stopped[LATE_PORTS[i]] = 1'b1;
     foreach (quantum_shadow[q]) quantum_shadow[q] = QUANTUM_RESET;
     for (int p = 0; p < NUM_PORTS; p++) begin
       min_length[p] = 64;
@@ -1677,6 +1932,9 @@ module ibuf_tb;
       "powerup": test_powerup();
       "runts": test_runts();
       "apb_reset": test_apb_reset();
+      "apb_resume": test_apb_resume();
+      "restarts": test_restarts();
+      "late_clocks": test_late_clocks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
