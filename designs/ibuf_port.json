@@ -65,10 +65,8 @@
       "+test=registers",
       "+test=sched",
       "+test=powerup +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=runts",
-      "+test=apb_reset",
-      "+test=apb_resume",
-      "+test=restarts",
+      "+test=runts,restarts",
+      "+test=apb_reset,apb_resume",
       "+test=late_clocks +verilator+rand+reset+2 +verilator+seed+15"
     ],
     "seconds": 40,

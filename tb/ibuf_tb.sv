@@ -1901,26 +1901,10 @@ module ibuf_tb;
   endtask
 
   // RUN
-  initial begin
-    $timeformat(-9, 0, " ns", 0);
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("queue_idle_cycles=%d", queue_idle_cycles));
-    void'($value$plusargs("runt_rounds=%d", runt_rounds));
-    void'($urandom(seed));
-    void'($value$plusargs("restart_rounds=%d", restart_rounds));
-    if (test_name == "powerup") foreach (STOPPED_PORTS[i]) rx_clock_stopped[STOPPED_PORTS[i]] = 1'b1;
-    if (test_name == "late_clocks") foreach (LATE_PORTS[i]) rx_clock_stopped[LATE_PORTS[i]] = 1'b1;
-    foreach (quantum_shadow[q]) quantum_shadow[q] = QUANTUM_RESET;
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      min_length[p] = 64;
-      max_length[p] = 128;
-      high_percent[p] = 50;
-      core_seen_high[p] = 1'b1;
-    end
-    initial_reset();
-
-    case (test_name)
+  // +test takes one name or several joined by commas, run in turn with a core reset between
+  // them, so that related cases share one run.
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "single": test_single();
       "spill": test_spill();
@@ -1935,8 +1919,49 @@ module ibuf_tb;
       "apb_resume": test_apb_resume();
       "restarts": test_restarts();
       "late_clocks": test_late_clocks();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string test_names [$];
+    int start;
+
+    $timeformat(-9, 0, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("queue_idle_cycles=%d", queue_idle_cycles));
+    void'($value$plusargs("runt_rounds=%d", runt_rounds));
+    void'($urandom(seed));
+    void'($value$plusargs("restart_rounds=%d", restart_rounds));
+
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    if ("powerup" inside {test_names}) foreach (STOPPED_PORTS[i]) rx_clock_stopped[STOPPED_PORTS[i]] = 1'b1;
+    if ("late_clocks" inside {test_names}) foreach (LATE_PORTS[i]) rx_clock_stopped[LATE_PORTS[i]] = 1'b1;
+    foreach (quantum_shadow[q]) quantum_shadow[q] = QUANTUM_RESET;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      min_length[p] = 64;
+      max_length[p] = 128;
+      high_percent[p] = 50;
+      core_seen_high[p] = 1'b1;
+    end
+    initial_reset();
+
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        wait_ports_idle();
+        core_reset(3);
+      end
+      $display("test %s at %0t", test_names[i], $time);
+      run_test(test_names[i]);
+    end
 
     final_checks();
     finish_run();
