@@ -29,12 +29,15 @@ foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_pa
   }
 }
 # PATH SWAP
-# After the register swaps, every cell on a path still under zero slack takes
+# After the register swaps, every cell on a path still under the margin takes
 # its SLVT flavour. The elastic buffer's read pointer drives the row select
 # through six buffers, and that path stayed 3.8 ps short after the register
 # swaps alone (the rebuild with the assertion flags of the elastic buffer).
+# Flat timing of the hierarchy read that path 8.6 ps worse than the
+# partition's own sign-off (run make-signoff-3), so swaps stop at the margin
+# and not at zero.
 foreach round {1 2} {
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} {
