@@ -1,19 +1,19 @@
 name,figure,value
 ibuf_port,bench_cycles,9806
 ibuf_port,bench_segment_fill_pct,99.94
-ibuf_port,cell_area_um2,3853.71
-ibuf_port,core_area_um2,6247.24
-ibuf_port,die_area_um2,6429.78
+ibuf_port,cell_area_um2,3971.17
+ibuf_port,core_area_um2,6429.63
+ibuf_port,die_area_um2,6614.8
 ibuf_port,excepted_endpoints,350
 ibuf_port,exceptions,13
-ibuf_port,hold_slack_ns,0.008569
+ibuf_port,hold_slack_ns,0.008047
 ibuf_port,max_delays_ns,1
 ibuf_port,period_ns,1
-ibuf_port,power_mw,3.15685
-ibuf_port,setup_slack_ns,0.011898
-ibuf_port,synth_cells,22266
-ibuf_port,timed_endpoints,25014
-ibuf_port,wire_length_um,159405
+ibuf_port,power_mw,3.29017
+ibuf_port,setup_slack_ns,0.010642
+ibuf_port,synth_cells,23066
+ibuf_port,timed_endpoints,25568
+ibuf_port,wire_length_um,161470
 ibuf_top,bench_cycles,9806
 ibuf_top,bench_segment_fill_pct,99.94
 ibuf_top,cell_area_um2,6232.18

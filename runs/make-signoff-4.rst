@@ -1,0 +1,67 @@
+make signoff after the repairs of the APB crossing, the writer and the receive start
+====================================================================================
+
+Run ``make-signoff-4``: ``make signoff`` in a fresh clone with an empty build folder, twelve threads for both flows, ``-j 3`` for the partition's sign-off and ``-j 12`` for the top's.
+It was started from commit 02fe280 and fast-forwarded during the partition's route to 96b377a (registers on branch nets), b0baafd (plan), e217ead and 674f476 (bench), none of which touches a stage that had run, and to e4986b0 once the partition's ECO stage was known to leave its timing 0.3 ps above zero (below).
+Every stage reruns when the digest of its inputs changes, so the run is the one that a clean checkout of e4986b0 gives.
+
+What changed
+------------
+
+Three cases left by the last repairs changed the RTL, each with a bench case that fails on the RTL of commit 4326411 and passes after the repair:
+
+- ``ibuf_apb`` (commit d66cff2): a core reset that had ended before an access's request rose could still show on the APB side one edge later, so the request was withdrawn after the core side had served it and raised again while the old acknowledge was in its synchronizer. The APB side then completed on that acknowledge while the second access reloaded ``held_rdata`` (``a_rdata_held``). The request is now withdrawn only on a core reset seen at or after the edge that raised it, and raised again one edge after a withdrawal at the earliest. Bench run ``apb_reset,apb_resume``: 287 accesses after core resets of 2 to 8 cycles, set up 0 to 40 core cycles after the rise.
+- ``ibuf_writer`` (commit cac98ad): frames ended by the next start of frame have no end word, so all their words were written, and every frame starts in bank 0. One-word frames of this kind loaded bank 0 at 0.39 words a cycle against its handshake's 0.33, the elastic buffer filled, and frames were cut and lost uncounted. A stored word now waits in a held register and is written when the next word of its frame is taken, and dropped when the frame ends badly. Bench run ``runts,restarts``: on 4326411 ``RX_FRAMES`` read 295 of 301 and 1,828 of 1,830.
+- ``ibuf_elastic`` (commit 8f902e0): in the first two edges of a receive clock that starts after power-up, the receive side flushed on power-up values and let the core side out of its clear state, and a word written in the next edge was read and then cut. The receive side now stays stopped for the two edges after each flush. Bench run ``late_clocks`` (seed 15 in CI) and ``make late-clocks-seeds``: 8 of 100 random starts fail on 4326411, none on the repaired RTL.
+
+The top's tree stage changed too. Strong buffers of the ungated trunk and the early branch that stand between a row end and their rail's first VDD via move onto it before routing (commit 02fe280), and registers that the tree builder hangs on a branch net get a delay chain of their own (commit 96b377a).
+On the tree of ``make-signoff-3`` the first moves 11 buffers and the second delays 73 registers, and the placement estimate of the core skew at SS fell from 84.4 to 48.9 ps.
+
+Partition
+---------
+
+The partition grew with the held register: 23,066 cells at synthesis (22,266 before), a die of 115.02 x 57.51 um at the same utilization.
+After routing its read pointer's path into the classifier's word register was -24.4 ps at SS, and the ECO stage's SLVT swaps, which stopped at zero slack, left it at +0.3 ps::
+
+    Startpoint: u_elastic/read_pointer[0]$_SDFFE_PP0P_
+    Endpoint: u_classify/word_data[40]$_DFF_P_
+       52   37.8  129.4  193.8  556.2 v u_elastic/place1727/Y (BUFx3_ASAP7_75t_L)
+                                  0.3   slack (MET)
+
+Flat timing of the hierarchy read this path 8.6 ps worse than the partition's own sign-off in ``make-signoff-3``, so the swaps now go on to the 10 ps margin (commit e4986b0).
+The ECO stage, final layout and views were run again in a copy of the partition's build folder: 47 cells took SLVT, setup became +10.6 ps at SS and hold +8.0 ps at FF, and the four views came out byte for byte the same, since no swapped cell lies on a boundary path.
+That build folder replaced the run's, so the top, which had started on those views, went on unchanged.
+
+Replacing the partition's sign-off took a ``pkill`` whose pattern also matched the shell of ``make signoff``, which stopped.
+Its ``make top-final`` went on, and the rest of the recipe (the top's sign-off, the reset check, both scan flushes, flat timing and the target scripts) ran from a script with the same commands once ``top-final`` had ended.
+
+The partition's first sign-off on the new layout (signoff 1.6d) passed 26 checks and failed only the record check, on figures that moved with the new RTL::
+
+    FAIL  record       11 of 17 items passed, 0 s
+            fail cell_area_um2: 3971.2, recorded as 3853.7 (within 77.1)
+            fail synth_cells: 23066, recorded as 22266 (within 445)
+
+Mutant 29 survives, the same change as mutant 27 of the last run (``rx_clear`` held at 1 in ``rx_flush``).
+
+``signoff run signoff/ibuf_port.toml -j 3 --record`` on the same layout then gave SIGNOFF PASS with 26 checks, and wrote the partition's figures to ``runs/signoff.csv``.
+The partition's target scripts, the scan flush of its final netlist (four chains, 4,522 shifts) and the four-state reset check pass.
+
+==============================  ====================  ====================
+Partition                       ``make-signoff-3``    ``make-signoff-4``
+==============================  ====================  ====================
+Setup, SS                       +11.9 ps              +10.6 ps (output ``wr0_addr[1]``), +16.3 ps into registers
+Hold, functional, FF            +10.0 ps              +8.0 ps
+Hold, shift, FF                 +8.6 ps               +8.0 ps
+Static drop                     0.22%                 0.24%
+Power                           3.16 mW               3.29 mW
+Cells at synthesis              22,266                23,066
+Cell area                       3,853.7 um2           3,971.2 um2
+Utilization                     58.2%                 58.3%
+SLVT share                      0.1% (12 cells)       0.2% (58 cells)
+Hold buffers                    1 cell (0.00%)        1 cell (0.00%)
+Core tree spread, SS            22.0 ps               41.2 ps
+==============================  ====================  ====================
+
+The partition's core tree spread nearly doubled.
+Its earliest registers are the 128 flops of the writer's held word, behind their own clock gate, at 184.6 ps against a mean of 211.0 ps at SS, which the stock tree builder does not balance against the ungated registers.
+The whole hierarchy's core skew, which the specification limits to 100 ps, is measured on the flat top and depends on it.

@@ -4,36 +4,36 @@ Hammamet-IBUF is the ingress buffer of one quarter of a 32-port 50GbE aggregatio
 
 ![Routed ibuf_top, run make-signoff-3](doc/ibuf_top_layout.png)
 
-The routed top `ibuf_top` (501.62 x 260 um, run `make-signoff-3`, repaired RTL), with the partitions at the north and south edges and the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden. The partition's picture (113.4 x 56.7 um, same run) is `doc/ibuf_port_layout.png`.
+The routed top `ibuf_top` (501.62 x 260 um, run `make-signoff-3`, RTL of commit 4326411), with the partitions at the north and south edges and the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden. The partition's picture (115.02 x 57.51 um, run `make-signoff-4`, present RTL) is `doc/ibuf_port_layout.png`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS | setup +11.9 ps, hold +10.0 ps (func) and +8.6 ps (shift) at FF (sign-off) | make-signoff-3 |
+| Core clock, partition | 1.0 GHz at SS | setup +10.6 ps at SS (output `wr0_addr[1]`; +16.3 ps into registers), hold +8.0 ps at FF in both modes (sign-off) | make-signoff-4 |
 | Core clock, top, setup | 1.0 GHz at SS | +8.1 ps at SS (sign-off, output `nbr_out[467]`; +35.5 ps into registers) | make-signoff-3 |
 | Hold, top, functional | met at SS, TT, FF | +7.0, +17.1 and +8.3 ps (sign-off); +7.0, +10.9 and +4.2 ps in flat timing | make-signoff-3 |
 | Hold, top, shift mode | met at SS, TT, FF | +13.1, +17.1 and +8.3 ps (sign-off); +21.1, +17.1 and +9.1 ps in flat timing | make-signoff-3 |
-| Cells, partition | 22,000 | 22,266 at synthesis (`DESC_DEPTH` 16) | make-signoff-3 |
+| Cells, partition | 22,000 | 23,066 at synthesis (`DESC_DEPTH` 16) | make-signoff-4 |
 | Cells, top | 19,000 | 29,795 at synthesis | make-signoff-3 |
-| Segment fill, sustained workload | at least 90% | 99.94% | make-signoff-3 (bench) |
-| Partition utilization | 58%, 2:1 | 58.2%, 2.000:1 | make-signoff-3 |
+| Segment fill, sustained workload | at least 90% | 99.94% | make-signoff-4 (bench) |
+| Partition utilization | 58%, 2:1 | 58.3%, 2.000:1 | make-signoff-4 |
 | Core insertion and skew | 600 ps, 100 ps | 393.7 to 492.4 ps, skew 98.7 ps at SS and 89.1 ps at FF (flat, 19,369 core flops) | make-signoff-3 |
 | Receive insertion and skew | 350 ps, 80 ps | 247.5 to 272.4 ps, skew 24.3 ps at SS (flat) | make-signoff-3 |
 | Top channels | at most 12 um | 11.98 um | make-signoff-3 |
-| SLVT share | at most 25% of cells | 0.1% partition, 0.6% top | make-signoff-3 |
-| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.22% partition; top 1.55% VDD (missed) and 1.33% VSS; 1.77% and 1.51% in all | make-signoff-3 |
-| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (1 cell), 2.30% top (1,969 cells) | make-signoff-3 |
+| SLVT share | at most 25% of cells | 0.2% partition (make-signoff-4), 0.6% top (make-signoff-3) | see cell |
+| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.24% partition (make-signoff-4); top 1.55% VDD (missed) and 1.33% VSS (make-signoff-3) | see cell |
+| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (1 cell, make-signoff-4), 2.30% top (1,969 cells, make-signoff-3) | see cell |
 
-The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate. *Runs* (`runs/index.rst`) lists every run.
+Rows of run `make-signoff-3` are of the top built on the RTL of commit 4326411, before the last repairs. The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate. *Runs* (`runs/index.rst`) lists every run.
 
 ## Status
 
-The RTL changed at commit f03b3f4 for three faults found in verification: a port whose receive clock had not run since power-up read words that were never written, back-to-back short frames overflowed the elastic buffer, and an APB read across a core reset shorter than a `pclk` cycle could return torn or stale data. Commit a24cb26 added a bench run for each (`powerup`, `runts` and `apb_reset`), which fail on the RTL of commit 3d48c16 and pass on the repaired RTL, and made the assertion guards wait for a real reset. A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
+The RTL last changed at commits d66cff2, 8f902e0 and cac98ad. The APB crossing takes only an acknowledge raised for the request that it waits on, the receive side of the elastic buffer stays stopped for two edges after each flush, so that a receive clock's first edges after power-up cannot open the core side, and the writer sends a stored word to its bank only once the next word shows that its frame goes on. The bench runs `apb_reset,apb_resume`, `runts,restarts` and `late_clocks` fail on the RTL of commit 4326411 and pass on the repaired RTL. A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
 
-The partition `ibuf_port` is signed off on the repaired RTL: SIGNOFF PASS (signoff 1.6d, 27 checks) on the files of commit 7756f02 and the layout of run `make-signoff-3`, with the figures recorded at commit 229aa83 unchanged. Its target scripts and the scan flush of its final netlist pass.
+The partition `ibuf_port` is signed off on the present RTL: SIGNOFF PASS (signoff 1.6d, 26 checks, `--record`) on the layout of run `make-signoff-4`, built with the flow of commit e4986b0, and its figures are recorded in `runs/signoff.csv`. Its target scripts, the scan flush of its final netlist and the four-state reset check pass on that layout.
 
-The top `ibuf_top` is not signed off: its one failing check is static drop on VDD. Run `make-signoff-3` built the top of the repaired RTL to its final layout with the flow of commit f4eb41d, whose last stages on the routed layout repair clock-pin slew, move trunk clock buffers off row ends and mend hold read one mode and corner at a time, on the views and flat. `signoff run signoff/ibuf_top.toml --record` on that layout gave SIGNOFF FAIL with 28 checks passed and one failed, ir: 1.55% on VDD against the top's 1.5%, under the early clock branch's first buffer (`clkbuf_1_0_0_core_clock_early`), which stands at the west end of a row 4 um from its rail's first via. Every other check passed, slack among them, which judged every setup and hold item of both modes at SS, TT and FF. Flat timing of the hierarchy passes in both modes at every corner, and the four-state reset check, the scan flush of the hierarchy (37 chains) and the top's target scripts pass. The recorded figures in `runs/signoff.csv` come from that run.
+The top `ibuf_top` is not signed off on the present RTL. Its last sign-off, of run `make-signoff-3` on the RTL of commit 4326411, gave SIGNOFF FAIL with 28 checks passed and one failed, ir: 1.55% on VDD against the top's 1.5%, under the early clock branch's first buffer (`clkbuf_1_0_0_core_clock_early`), which stood at the west end of a row 4 um from its rail's first via. Every other check passed there, slack among them, which judged every setup and hold item of both modes at SS, TT and FF, and flat timing, the reset check, the scan flush of the hierarchy (37 chains) and the top's target scripts passed. The top's figures in the table and in `runs/signoff.csv` come from that run. Run `make-signoff-4` builds the top of the present RTL on the new partition, with a tree stage that moves strong trunk and early-branch buffers off row ends before routing and gives registers on branch nets their own delay chains. That run had reached the top's detailed routing when this was written, and *make signoff after the repairs of the APB crossing, the writer and the receive start* (`runs/make-signoff-4.rst`) gives the stages that it reached.
 
 The top's constraints time the MAC inputs against the mean arrival at the partitions' receive registers, through one virtual clock per port (*Plan*, Clock plan and budgets), so sign-off judges every functional hold item of the top, and there is no pending row.
 
@@ -41,9 +41,9 @@ The top's constraints time the MAC inputs against the mean arrival at the partit
 
 - Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off). The early branch's first buffer stays at its row's end, because moving it 4 um and routing its net again took two SRAM taps' input slew over the 320 ps limit (344.7 ps at SS). The next layout must give that buffer a via within half the strap pitch without a new route of its net, for example by a placement keep-out at row ends beside the SRAM columns for the tree's first buffers, ahead of the clock tree.
 - Thin margins at the top (run `make-signoff-3`): core skew of 98.7 ps at SS against 100 ps, flat timing's setup of +3.3 ps at SS inside `u_port4` (the elastic buffer's read pointer into the classifier's word register), which reads +11.9 ps in the partition's own sign-off, and SRAM clock pins as little as 67.4 ps ahead of the flops' mean at SS, against the plan's 80 ps.
-- Mutants 32 (`ibuf_writer`) and 6 (`ibuf_rx_in`) survive in the top's mutants check, which passes. Mutant 32 only holds the end word of a frame for one cycle when the previous frame's descriptor is pushed in that cycle, which the specification does not time, and mutant 6 flips a bit of a restart word's empty field that nothing reads. No test was added, and the record of run `top-hold-1` gives the reasoning.
+- Mutants 34 (`ibuf_writer`) and 6 (`ibuf_rx_in`) survive in the top's mutants check, which passes (CI on commit 674f476). Mutant 34 only holds the end word of a frame for one cycle when the previous frame's descriptor is pushed in that cycle, which the specification does not time, and mutant 6 flips a bit of a restart word's empty field that nothing reads. No test was added. The record of run `top-hold-1` gives the reasoning, where the same mutant is numbered 32.
 - Mutant 27 survives in the partition's mutants check, which passes (run `make-signoff-3`). It holds `rx_clear` at 1 in the receive side's flush condition of `ibuf_elastic`. By reasoning, it differs from the design only when a core reset of one or two cycles lets both of the core side's handshake levels reach the receive side in the same receive edge: the receive side then flushes one receive cycle early, while it still accepts words, and the port reopens one receive cycle early. A core reset clears `ENABLE`, so nothing at the ports shows it. A trial bench of the partition with an assertion on that internal condition caught it on RTL, but the mutants check simulates a flat netlist without those names, so the trial was not kept and no test was added.
-- A frame whose first word meets a full elastic buffer is lost without a count (*Interface*, Receive port). The write budget keeps the buffer from filling at line rate (*Plan*), and the bench's `runts` run checks it with back-to-back runts, but no counter would show such a loss.
+- A frame whose first word meets a full elastic buffer is lost without a count (*Interface*, Receive port). The write budget keeps the buffer from filling at line rate (*Plan*), and the bench's `runts,restarts` run checks it with back-to-back runts and frames ended by a start of frame, but no counter would show such a loss.
 - The power-up case runs from one random start in CI (seed 9). `make powerup-seeds` runs it from 60, outside CI, and all passed on commit a24cb26.
 - The bench idles queue 13 for 3,000 cycles in its scheduling run, to stay within its time budget. The review's case of 100,000 cycles is `make sched-long` (outside CI), which passed again on commit c20111d. Its share check alone does not see a deficit without its cap, because the 13-bit deficit wraps and bounds the error. The packer's deficit assertions catch it.
 - Cell counts are above the specification's estimates. The locked cell limits (44,000 and 38,000) count synthesized cells and are met.
@@ -58,7 +58,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 runs `signoff lock`, a Verilator lint of every RTL unit, the four-state reset check (`make reset-x`, Icarus Verilog, no slot, APB, chain or neighbor output unknown for 500 core cycles after reset), `signoff run --only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench,coverage` on the partition, the partition flow through placement with the floorplan check (`scripts/check_floorplan.py`), the scan flush of its four chains and `signoff run --early` on the placed partition, and `signoff run --early` on the synthesized top with views of the placed partition. CI calls it through `.ci/run`.
 
-`make sched-long` runs the scheduling case with queue 13 idle for 100,000 core cycles on the RTL in Verilator, in about a minute. `make powerup-seeds` runs the power-up case, with six receive clocks held still through the core reset, from 60 random starts, in about a minute.
+`make late-clocks-seeds` runs the bench's `late_clocks` case, seven receive clocks started after `ENABLE` with the MAC sending under a held receive reset, from 100 random starts, in about a minute and a half. `make sched-long` runs the scheduling case with queue 13 idle for 100,000 core cycles on the RTL in Verilator, in about a minute. `make powerup-seeds` runs the power-up case, with six receive clocks held still through the core reset, from 60 random starts, in about a minute.
 
 `make port-final` builds the routed partition, its GDS, SPEF, netlist and views, and `signoff run signoff/ibuf_port.toml` signs it off. `make top-final` builds the top to GDS on those views, with its own hand-off views (`make top-views`, LEF and Liberty for SS, TT and FF, each corner in a session of its own).
 
