@@ -10,7 +10,7 @@ The behaviour seen at the ports and registers is specified in *Interface*, and t
 They fix the structure, floorplan, clocking and power grid, and derive the main sizes and margins.
 
 Cell area, delay and power figures marked as estimates are planning figures.
-Measured figures stand beside them, each with the run that made it. The latest layouts of both levels are those of run ``make-signoff-3``.
+Measured figures stand beside them, each with the run that made it. The latest finished layouts are the partition of run ``make-signoff-4`` and the top of run ``make-signoff-3``, on the RTL before the last repairs.
 
 Levels and units
 ----------------
@@ -501,8 +501,9 @@ The rails themselves matter where a strong cell draws current far from a via.
 The M1 and M2 rails are 18 nm wide and meet the M5 straps every 5.4 um, so a cell between two straps is at most 2.7 um from a via.
 At a row's end beside an SRAM column the first via can be 4 um or more away, and current then runs along the rails in one direction only.
 In run ``make-signoff-3`` the core trunk's first two BUFx16f stood there side by side, and the drop under them was 1.93% on VDD, against 0.5% 4 um further along the row.
-The routed top's clock stage therefore moves every strong buffer of the ungated core trunk that stands between a row's end and its rail's first via, farther than half the strap pitch from it, onto that via.
-The early branch's root stays, because its net spans the band to the SRAM taps and its far taps' input slew, 302 ps at SS against 320 ps, did not survive a new route.
+The tree stage therefore moves every strong buffer of the ungated core trunk and of the early branch that stands between a row's end and its rail's first via, farther than half the strap pitch from it, onto that via before any clock net is routed.
+Moved after routing, the early branch's root took its far taps' input slew from 302 to 344 ps at SS, against 320 ps, once its net was routed again.
+The routed top's clock stage repeats the move for the ungated trunk alone.
 
 Open points
 -----------

@@ -39,12 +39,12 @@ The top's constraints time the MAC inputs against the mean arrival at the partit
 
 ## Open items
 
-- Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off). The early branch's first buffer stays at its row's end, because moving it 4 um and routing its net again took two SRAM taps' input slew over the 320 ps limit (344.7 ps at SS). The next layout must give that buffer a via within half the strap pitch without a new route of its net, for example by a placement keep-out at row ends beside the SRAM columns for the tree's first buffers, ahead of the clock tree.
-- Thin margins at the top (run `make-signoff-3`): core skew of 98.7 ps at SS against 100 ps, flat timing's setup of +3.3 ps at SS inside `u_port4` (the elastic buffer's read pointer into the classifier's word register), which reads +11.9 ps in the partition's own sign-off, and SRAM clock pins as little as 67.4 ps ahead of the flops' mean at SS, against the plan's 80 ps.
+- Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off), under the early branch's first buffer at a row end beside an SRAM column. The tree stage now moves every strong buffer of the ungated trunk and the early branch that stands between a row end and its rail's first via onto that via before routing (commit 02fe280), so that its net is routed once, from there. Run `make-signoff-4` carries it, and no sign-off has yet read the drop of such a layout.
+- Thin margins at the top (run `make-signoff-3`): core skew of 98.7 ps at SS against 100 ps, flat timing's setup of +3.3 ps at SS inside `u_port4` (the elastic buffer's read pointer into the classifier's word register), which read +11.9 ps in the partition's own sign-off, and SRAM clock pins as little as 67.4 ps ahead of the flops' mean at SS, against the plan's 80 ps. Three flow changes aim at the first two: registers that the top's tree builder hangs on a branch net get delay chains (commit 96b377a, in run `make-signoff-4`), the partition's ECO stage swaps cells to SLVT up to a 10 ps margin (commit e4986b0, partition setup +10.6 ps in `make-signoff-4`), and the partition's gated branches get delay buffers when their registers arrive early (commit 6c9a924, after `make-signoff-4`'s partition was built, whose core spread is 41.2 ps at SS). No flat timing or flat skew of a layout with them has been read yet.
 - Mutants 34 (`ibuf_writer`) and 6 (`ibuf_rx_in`) survive in the top's mutants check, which passes (CI on commit 674f476). Mutant 34 only holds the end word of a frame for one cycle when the previous frame's descriptor is pushed in that cycle, which the specification does not time, and mutant 6 flips a bit of a restart word's empty field that nothing reads. No test was added. The record of run `top-hold-1` gives the reasoning, where the same mutant is numbered 32.
-- Mutant 27 survives in the partition's mutants check, which passes (run `make-signoff-3`). It holds `rx_clear` at 1 in the receive side's flush condition of `ibuf_elastic`. By reasoning, it differs from the design only when a core reset of one or two cycles lets both of the core side's handshake levels reach the receive side in the same receive edge: the receive side then flushes one receive cycle early, while it still accepts words, and the port reopens one receive cycle early. A core reset clears `ENABLE`, so nothing at the ports shows it. A trial bench of the partition with an assertion on that internal condition caught it on RTL, but the mutants check simulates a flat netlist without those names, so the trial was not kept and no test was added.
+- Mutant 29 (27 in run `make-signoff-3`) survives in the partition's mutants check, which passes (run `make-signoff-4`). It holds `rx_clear` at 1 in the receive side's flush condition of `ibuf_elastic`. By reasoning, it differs from the design only when a core reset of one or two cycles lets both of the core side's handshake levels reach the receive side in the same receive edge: the receive side then flushes one receive cycle early, while it still accepts words, and the port reopens one receive cycle early. A core reset clears `ENABLE`, so nothing at the ports shows it. A trial bench of the partition with an assertion on that internal condition caught it on RTL, but the mutants check simulates a flat netlist without those names, so the trial was not kept and no test was added.
 - A frame whose first word meets a full elastic buffer is lost without a count (*Interface*, Receive port). The write budget keeps the buffer from filling at line rate (*Plan*), and the bench's `runts,restarts` run checks it with back-to-back runts and frames ended by a start of frame, but no counter would show such a loss.
-- The power-up case runs from one random start in CI (seed 9). `make powerup-seeds` runs it from 60, outside CI, and all passed on commit a24cb26.
+- The power-up case runs from one random start in CI (seed 9), and the late receive clock case from one (seed 15). `make powerup-seeds` runs the first from 60 starts and `make late-clocks-seeds` the second from 100, outside CI, and all passed on the RTL of commit cac98ad.
 - The bench idles queue 13 for 3,000 cycles in its scheduling run, to stay within its time budget. The review's case of 100,000 cycles is `make sched-long` (outside CI), which passed again on commit c20111d. Its share check alone does not see a deficit without its cap, because the 13-bit deficit wraps and bounds the error. The packer's deficit assertions catch it.
 - Cell counts are above the specification's estimates. The locked cell limits (44,000 and 38,000) count synthesized cells and are met.
 
