@@ -40,7 +40,7 @@ The top's constraints time the MAC inputs against the mean arrival at the partit
 ## Open items
 
 - Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off), under the early branch's first buffer at a row end beside an SRAM column. The tree stage now moves every strong buffer of the ungated trunk and the early branch that stands between a row end and its rail's first via onto that via before routing (commit 02fe280), so that its net is routed once, from there. Run `make-signoff-4` carries it, and no sign-off has yet read the drop of such a layout.
-- Thin margins at the top (run `make-signoff-3`): core skew of 98.7 ps at SS against 100 ps, flat timing's setup of +3.3 ps at SS inside `u_port4` (the elastic buffer's read pointer into the classifier's word register), which read +11.9 ps in the partition's own sign-off, and SRAM clock pins as little as 67.4 ps ahead of the flops' mean at SS, against the plan's 80 ps. Three flow changes aim at the first two: registers that the top's tree builder hangs on a branch net get delay chains (commit 96b377a, in run `make-signoff-4`), the partition's ECO stage swaps cells to SLVT up to a 10 ps margin (commit e4986b0, partition setup +10.6 ps in `make-signoff-4`), and the partition's gated branches get delay buffers when their registers arrive early (commit 6c9a924, after `make-signoff-4`'s partition was built, whose core spread is 41.2 ps at SS). No flat timing or flat skew of a layout with them has been read yet.
+- Thin margins at the top (run `make-signoff-3`): core skew of 98.7 ps at SS against 100 ps, flat timing's setup of +3.3 ps at SS inside `u_port4` (the elastic buffer's read pointer into the classifier's word register), which read +11.9 ps in the partition's own sign-off, and SRAM clock pins as little as 67.4 ps ahead of the flops' mean at SS, against the plan's 80 ps. Two flow changes in run `make-signoff-4` aim at the first two: registers that the top's tree builder hangs on a branch net get delay chains (commit 96b377a), and the partition's ECO stage swaps cells to SLVT up to a 10 ps margin (commit e4986b0, partition setup +10.6 ps). The new partition's core spread rose to 41.2 ps at SS, from the writer's held word behind its own clock gate. Balancing gated branches at their gates (commit 6c9a924) took it to 17.9 ps at the tree stage, and moving every strong clock buffer off row ends (commit 0fa0b4b) takes 36 more buffers, mostly of the bank read clocks. Both were taken back in commit e4e1cb5 so that the run can finish on the flow that built it, and return with the next layout if its sign-off asks for them. No flat timing or flat skew of a layout with these changes has been read yet.
 - Mutants 34 (`ibuf_writer`) and 6 (`ibuf_rx_in`) survive in the top's mutants check, which passes (CI on commit 674f476). Mutant 34 only holds the end word of a frame for one cycle when the previous frame's descriptor is pushed in that cycle, which the specification does not time, and mutant 6 flips a bit of a restart word's empty field that nothing reads. No test was added. The record of run `top-hold-1` gives the reasoning, where the same mutant is numbered 32.
 - Mutant 29 (27 in run `make-signoff-3`) survives in the partition's mutants check, which passes (run `make-signoff-4`). It holds `rx_clear` at 1 in the receive side's flush condition of `ibuf_elastic`. By reasoning, it differs from the design only when a core reset of one or two cycles lets both of the core side's handshake levels reach the receive side in the same receive edge: the receive side then flushes one receive cycle early, while it still accepts words, and the port reopens one receive cycle early. A core reset clears `ENABLE`, so nothing at the ports shows it. A trial bench of the partition with an assertion on that internal condition caught it on RTL, but the mutants check simulates a flat netlist without those names, so the trial was not kept and no test was added.
 - A frame whose first word meets a full elastic buffer is lost without a count (*Interface*, Receive port). The write budget keeps the buffer from filling at line rate (*Plan*), and the bench's `runts,restarts` run checks it with back-to-back runts and frames ended by a start of frame, but no counter would show such a loss.
