@@ -65,3 +65,24 @@ Core tree spread, SS            22.0 ps               41.2 ps
 The partition's core tree spread nearly doubled.
 Its earliest registers are the 128 flops of the writer's held word, behind their own clock gate, at 184.6 ps against a mean of 211.0 ps at SS, which the stock tree builder does not balance against the ungated registers.
 The whole hierarchy's core skew, which the specification limits to 100 ps, is measured on the flat top and depends on it.
+
+Top
+---
+
+The top was synthesized from the new RTL (29,827 cells) and placed on the new partition's views.
+In the tree stage the balance session delayed 48 registers that the tree builder had hung on branch nets, ``u_core_reset_sync``'s first flop among them, and moved 7 strong trunk buffers off row ends, ``clkbuf_1_0_0_core_clock_early`` now at x 212.27 um against 209.41 um on the tree of ``make-signoff-3``.
+On the routed layout no buffer of a ``core_clock`` net stands between a row end and its rail's first via.
+
+=================  ==============================  ==============================
+Stage              ``make-signoff-3``              ``make-signoff-4``
+=================  ==============================  ==============================
+tree, repaired     skew 85.7                       skew 66.5
+global route       setup +12.8, hold +10.0 (FF),   setup +9.3, hold +10.2 (SS),
+                   skew 102.2                      +10.1 (FF), skew 99.7
+routed             setup -24.9 (TNS -56.9),        setup -18.9 (TNS -49.7),
+                   hold -15.5 (SS), -13.7 (FF)     hold -32.1 (SS), -18.4 (FF)
+=================  ==============================  ==============================
+
+Figures are the stages' own reports in ps, at SS unless marked, with the partitions' views.
+The skew is the flow's, which adds the views' least and largest insertion to each partition pin's arrival, so it carries the new partition's 41.2 ps spread.
+Detailed routing ended with no violation in 52 minutes.
