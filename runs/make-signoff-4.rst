@@ -81,8 +81,17 @@ global route       setup +12.8, hold +10.0 (FF),   setup +9.3, hold +10.2 (SS),
                    skew 102.2                      +10.1 (FF), skew 99.7
 routed             setup -24.9 (TNS -56.9),        setup -18.9 (TNS -49.7),
                    hold -15.5 (SS), -13.7 (FF)     hold -32.1 (SS), -18.4 (FF)
+repair and swaps   setup +11.8, hold +7.5 (SS),    setup +8.5, hold +16.7 (SS),
+                   -0.6 (FF), skew 104.0           +6.3 (FF), skew 95.8
+slew stage         setup +12.1, hold +7.0 (SS),    setup +6.5, hold -17.7 (SS),
+                   -0.7 (FF), skew 104.1           -64.4 (FF), skew 104.1
 =================  ==============================  ==============================
 
 Figures are the stages' own reports in ps, at SS unless marked, with the partitions' views.
 The skew is the flow's, which adds the views' least and largest insertion to each partition pin's arrival, so it carries the new partition's 41.2 ps spread.
 Detailed routing ended with no violation in 52 minutes.
+
+The slew stage found 20 signal nets over its 300 ps working limit and one clock net over 320 ps, the early branch's eastern half (``clknet_1_1_0_core_clock_early``, 398.6 ps at ``early_tap_7/A`` and 412.9 ps at a clock gate's delay buffer).
+It put 52 repeaters on the signal nets and one on the clock net, which took the two slowest clock gates' delay buffers, and routed 661 nets again.
+Those two gates' registers now launch later, and the stage's own timing read hold at -64.4 ps at FF from ``u_bank_p3_b0``'s read data register into ``u_bank_p3_b1``'s, and -37.8 ps into ``u_bank_p7_b1``'s SRAM address pins, for the hold stage that follows to mend.
+The early branch's buffers did not move in the tree stage, so its higher slew comes from the new floorplan's geometry and not from the row-end move.
