@@ -85,6 +85,8 @@ repair and swaps   setup +11.8, hold +7.5 (SS),    setup +8.5, hold +16.7 (SS),
                    -0.6 (FF), skew 104.0           +6.3 (FF), skew 95.8
 slew stage         setup +12.1, hold +7.0 (SS),    setup +6.5, hold -17.7 (SS),
                    -0.7 (FF), skew 104.1           -64.4 (FF), skew 104.1
+hold stage         setup +13.2, hold +7.8 (SS),    setup +10.2, hold +14.0 (SS),
+                   +4.1 (FF)                       +8.5 (FF), skew 114.5
 =================  ==============================  ==============================
 
 Figures are the stages' own reports in ps, at SS unless marked, with the partitions' views.
@@ -95,3 +97,13 @@ The slew stage found 20 signal nets over its 300 ps working limit and one clock 
 It put 52 repeaters on the signal nets and one on the clock net, which took the two slowest clock gates' delay buffers, and routed 661 nets again.
 Those two gates' registers now launch later, and the stage's own timing read hold at -64.4 ps at FF from ``u_bank_p3_b0``'s read data register into ``u_bank_p3_b1``'s, and -37.8 ps into ``u_bank_p7_b1``'s SRAM address pins, for the hold stage that follows to mend.
 The early branch's buffers did not move in the tree stage, so its higher slew comes from the new floorplan's geometry and not from the row-end move.
+
+The hold stage put 1,721 delay buffers at 844 endpoints, none cut short by setup, where ``make-signoff-3`` had needed 111 at 108, and the top's hold buffers came to 2,656 cells, 3.00% of its cell area.
+Its timing read setup +10.2 ps at SS and hold +14.0 ps at SS and +8.5 ps at FF, but the flow's core skew rose to 114.5 ps at SS.
+A session on the hold stage's database (slow corner, its SPEF) read the earliest core registers as ``u_regs/g_port[7].copy_wdata`` and ``copy_addr``, at 407.8 ps against a mean of 465.4 ps, behind the clock gate whose delay buffer the slew stage had moved onto its clock repeater, and the latest as ``u_bank_p7_b0`` and ``u_bank_p7_b1``'s read data registers at 522.3 ps.
+The tree stage had balanced that gate while its delay buffer's input slewed at 413 ps, and the repeater took that slope, and some 57 ps of arrival, away.
+The early branch's eastern half therefore needs its repeater before the gates are balanced, in the tree stage, and not after routing.
+
+The clock stage found no trunk buffer between a row end and its rail's first via, where the same stage of ``make-signoff-3`` had moved 7, and put one repeater on ``early_tap_net_7`` for a pin at 82.4 ps of clock slew at TT.
+The run was still in that stage's routing when this record was written, at the end of the session's time for landing, so the last hold round, the final layout, the top's sign-off and the project's checks of the hierarchy have not run.
+The stages up to the clock stage are saved in the run's build folder, and the flow of the present commit is the one that built them, so the run can go on from there.
