@@ -66,7 +66,7 @@ make-signoff-4 top   e4986b0     hold stage   +10.2 (flow)       0         +8.5 
 - ``top-hold-1``: the slew stage with a repeater at the far end of the early branch's western half and the new hold stage (``make top-slew top-hold top-final``), then sign-off twice: the first run failed only on the stale pending row for the slew limit, which it asked to remove, and the second, with the row removed, gave SIGNOFF OPEN, 28 checks passed, with only the tool row open; see *Clock repeater and hold repair stage on the routed top*. † The tool row.
 - ``make-signoff-2``: ``make signoff`` from a clean checkout on the present flow. The partition, rebuilt from the frozen RTL, failed its first sign-off on one net over the slew limit and on shift-mode hold at five crossing flops, passed after the fix of commit f525e60 (SIGNOFF PASS, 25 checks), and the top reached its final layout (flow figures in the second row) but its sign-off had not ended when these rows were written, and flat timing failed on hold (-1.7 ps at FF, -13.9 ps in shift mode at SS), see *make signoff on the present flow, from a clean checkout*.
 - ``make-signoff-3``: ``make signoff`` from a clean checkout after the RTL repairs of commit f03b3f4 and the top's new MAC input constraints. The partition failed its first sign-off on two crossing names and the recorded count of excepted endpoints, and passed after commit 229aa83 (SIGNOFF PASS, 26 checks, recording run), and again on the files of 7756f02 (27 checks). The top's slew stage stopped once on a partition bus pin (fixed in 888010b). Its first sign-off, the first to judge every functional hold item, failed on shift-mode hold at SS, clock-pin slew at TT and static drop, and flat timing on hold at FF. The last repair stages of commits 7b214a6 to f4eb41d followed, and the third sign-off (second row, ``--record``) failed only on static drop on VDD, 1.55% against 1.5%. See *make signoff after the three RTL repairs*.
-- ``make-signoff-4``: ``make signoff`` from a clean checkout after the RTL repairs of commits d66cff2, 8f902e0 and cac98ad and the top's new tree steps. The partition's ECO stage now swaps to the 10 ps margin (commit e4986b0), and the partition passed sign-off on the second try (SIGNOFF PASS, 26 checks, recording run), the first failing only the record check on figures that moved with the RTL. The top reached its clock repair stage on the routed layout (flow figures after the hold stage in the second row, core skew 114.5 ps in the flow) before the session's time for landing. See *make signoff after the repairs of the APB crossing, the writer and the receive start*.
+- ``make-signoff-4``: ``make signoff`` from a clean checkout after the RTL repairs of commits d66cff2, 8f902e0 and cac98ad and the top's new tree steps. The partition's ECO stage now swaps to the 10 ps margin (commit e4986b0), and the partition passed sign-off on the second try (SIGNOFF PASS, 26 checks, recording run), the first failing only the record check on figures that moved with the RTL. The top's flow stopped in its last hold round on the early branch's eastern taps over the slew limit (529.2 ps at SS), with the flow figures after the hold stage in the second row and a core skew of 114.5 ps in the flow. See *make signoff after the repairs of the APB crossing, the writer and the receive start*.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.

@@ -105,5 +105,17 @@ The tree stage had balanced that gate while its delay buffer's input slewed at 4
 The early branch's eastern half therefore needs its repeater before the gates are balanced, in the tree stage, and not after routing.
 
 The clock stage found no trunk buffer between a row end and its rail's first via, where the same stage of ``make-signoff-3`` had moved 7, and put one repeater on ``early_tap_net_7`` for a pin at 82.4 ps of clock slew at TT.
-The run was still in that stage's routing when this record was written, at the end of the session's time for landing, so the last hold round, the final layout, the top's sign-off and the project's checks of the hierarchy have not run.
-The stages up to the clock stage are saved in the run's build folder, and the flow of the present commit is the one that built them, so the run can go on from there.
+The last hold round then stopped in its slow functional session on its own slew check::
+
+    early_tap_7/A                         320.00  529.19 -209.19 (VIOLATED)
+    early_tap_3/A                         320.00  482.26 -162.26 (VIOLATED)
+    u_regs_g_port_3__u_copy_gate_u_icg_clock_delay_0_0/A  320.00  392.30  -72.30 (VIOLATED)
+    [ERROR FLW-0559] 5 pins over 320 ps of slew at SS:
+
+The early branch's eastern half, ``clknet_1_1_0_core_clock_early``, is one net from ``clkbuf_1_1_0_core_clock_early`` to 8 loads over 189.6 x 125.5 um: the taps of bank gaps 3 and 7 in the strip above the SRAM row (y 174 um, x 411 and 474 um) and clock gates' delay buffers in the strip below it.
+The slew stage's repeater went to the loads around its slowest pin, two gates' delay buffers at y 86 um, and left the two taps on the long net, where the later stages' routes took them from 365.8 and 398.6 ps to 482.3 and 529.2 ps at SS.
+In ``make-signoff-3`` the same half had stayed near 302 ps, and the new floorplan (a die of 508.10 um against 501.62 um, with the wider partition) moved its loads apart.
+The tree stage must give the early branch short nets, the taps apart from the gates, before it balances the gates, which would also keep the gates' arrivals (and the core skew above) from moving in the slew stage.
+
+The top's flow of this run therefore ends at the last hold round, and the final layout, the top's sign-off and the project's checks of the hierarchy have not run.
+The stages up to the clock stage are saved in the run's build folder.

@@ -33,13 +33,14 @@ The RTL last changed at commits d66cff2, 8f902e0 and cac98ad. The APB crossing t
 
 The partition `ibuf_port` is signed off on the present RTL: SIGNOFF PASS (signoff 1.6d, 26 checks, `--record`) on the layout of run `make-signoff-4`, built with the flow of commit e4986b0, and its figures are recorded in `runs/signoff.csv`. Its target scripts, the scan flush of its final netlist and the four-state reset check pass on that layout.
 
-The top `ibuf_top` is not signed off on the present RTL. Its last sign-off, of run `make-signoff-3` on the RTL of commit 4326411, gave SIGNOFF FAIL with 28 checks passed and one failed, ir: 1.55% on VDD against the top's 1.5%, under the early clock branch's first buffer (`clkbuf_1_0_0_core_clock_early`), which stood at the west end of a row 4 um from its rail's first via. Every other check passed there, slack among them, which judged every setup and hold item of both modes at SS, TT and FF, and flat timing, the reset check, the scan flush of the hierarchy (37 chains) and the top's target scripts passed. The top's figures in the table and in `runs/signoff.csv` come from that run. Run `make-signoff-4` builds the top of the present RTL on the new partition, with a tree stage that moves strong trunk and early-branch buffers off row ends before routing and gives registers on branch nets their own delay chains. That run had reached the top's clock repair stage on the routed layout when this was written, and *make signoff after the repairs of the APB crossing, the writer and the receive start* (`runs/make-signoff-4.rst`) gives the stages that it reached. After its hold stage the flow read setup +10.2 ps at SS and hold +14.0 ps at SS and +8.5 ps at FF, no trunk clock buffer at a row end, and a core skew of 114.5 ps at SS.
+The top `ibuf_top` is not signed off on the present RTL. Its last sign-off, of run `make-signoff-3` on the RTL of commit 4326411, gave SIGNOFF FAIL with 28 checks passed and one failed, ir: 1.55% on VDD against the top's 1.5%, under the early clock branch's first buffer (`clkbuf_1_0_0_core_clock_early`), which stood at the west end of a row 4 um from its rail's first via. Every other check passed there, slack among them, which judged every setup and hold item of both modes at SS, TT and FF, and flat timing, the reset check, the scan flush of the hierarchy (37 chains) and the top's target scripts passed. The top's figures in the table and in `runs/signoff.csv` come from that run. Run `make-signoff-4` builds the top of the present RTL on the new partition, with a tree stage that moves strong trunk and early-branch buffers off row ends before routing and gives registers on branch nets their own delay chains. That run's top flow stopped in its last hold round, whose slow session found the early branch's two eastern taps over the 320 ps slew limit (529.2 and 482.3 ps at SS), so the top has no final layout of the present RTL, and *make signoff after the repairs of the APB crossing, the writer and the receive start* (`runs/make-signoff-4.rst`) gives the stages that it reached. After its hold stage the flow read setup +10.2 ps at SS and hold +14.0 ps at SS and +8.5 ps at FF, no trunk clock buffer at a row end, and a core skew of 114.5 ps at SS.
 
 The top's constraints time the MAC inputs against the mean arrival at the partitions' receive registers, through one virtual clock per port (*Plan*, Clock plan and budgets), so sign-off judges every functional hold item of the top, and there is no pending row.
 
 ## Open items
 
 - Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off), under the early branch's first buffer at a row end beside an SRAM column. The tree stage now moves every strong buffer of the ungated trunk and the early branch that stands between a row end and its rail's first via onto that via before routing (commit 02fe280), so that its net is routed once, from there. Run `make-signoff-4` carries it, and no sign-off has yet read the drop of such a layout.
+- The early branch's eastern half in run `make-signoff-4` is one net to 8 loads over 190 x 126 um, the taps of bank gaps 3 and 7 above the SRAM row and clock gates' delay buffers below it. The slew stage's repeater served the gates and left the taps, which reached 529.2 ps of slew at SS, and the last hold round stopped on its slew check. The tree stage must give the early branch short nets, taps apart from gates, before the gates are balanced.
 - Core skew of the top of run `make-signoff-4`: 114.5 ps at SS in the flow after the hold stage, against 100 ps. The slew stage's repeater on the early branch's eastern half (398.6 ps of input slew at its taps) took a clock gate's delay buffer, and that gate's registers (`u_regs/g_port[7]` copy registers) came out 57 ps ahead of the mean, since the tree stage had balanced them on the slow slope. The early branch needs that repeater in the tree stage, ahead of the gate balance. The run's target scripts have not read it yet.
 - Thin margins at the top (run `make-signoff-3`): core skew of 98.7 ps at SS against 100 ps, flat timing's setup of +3.3 ps at SS inside `u_port4` (the elastic buffer's read pointer into the classifier's word register), which read +11.9 ps in the partition's own sign-off, and SRAM clock pins as little as 67.4 ps ahead of the flops' mean at SS, against the plan's 80 ps. Two flow changes in run `make-signoff-4` aim at the first two: registers that the top's tree builder hangs on a branch net get delay chains (commit 96b377a), and the partition's ECO stage swaps cells to SLVT up to a 10 ps margin (commit e4986b0, partition setup +10.6 ps). The new partition's core spread rose to 41.2 ps at SS, from the writer's held word behind its own clock gate. Balancing gated branches at their gates (commit 6c9a924) took it to 17.9 ps at the tree stage, and moving every strong clock buffer off row ends (commit 0fa0b4b) takes 36 more buffers, mostly of the bank read clocks. Both were taken back in commit e4e1cb5 so that the run can finish on the flow that built it, and return with the next layout if its sign-off asks for them. No flat timing or flat skew of a layout with these changes has been read yet.
 - Mutants 34 (`ibuf_writer`) and 6 (`ibuf_rx_in`) survive in the top's mutants check, which passes (CI on commit 674f476). Mutant 34 only holds the end word of a frame for one cycle when the previous frame's descriptor is pushed in that cycle, which the specification does not time, and mutant 6 flips a bit of a restart word's empty field that nothing reads. No test was added. The record of run `top-hold-1` gives the reasoning, where the same mutant is numbered 32.
