@@ -225,9 +225,29 @@ TOP_HOLD_ECO_RUN = DESIGN=ibuf_top THREADS=1 BUILD_DIR=$(TOP_BUILD) PLATFORM_DIR
   PORT_VIEWS=$(TOP_PORT_VIEWS) TOP_FLOW=$(TOP_FLOW) PORT_DIR=$(TOP_PORT_DIR) CONSTRAINTS=constraints \
   HOLD_ECO_MARGIN=$(TOP_HOLD_ECO_MARGIN)
 
-$(TOP_BUILD)/clock_eco.sig: $(TOP_BUILD)/hold.odb top-force
+# The early branch's long nets get repeaters, and then its gates and SRAMs
+# get delay chains back to their targets on the repeaters' extracted wires.
+$(TOP_BUILD)/early_split.sig: $(TOP_BUILD)/hold.odb top-force
 	$(top_require)
 	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold.odb $(TOP_BUILD)/hold.spef \
+	  $(TOP_COMMON) $(TOP_FLOW)/early_split.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_TREE_SCRIPTS)
+
+$(TOP_BUILD)/early_split.odb: $(TOP_BUILD)/early_split.sig
+	$(call TOP_OPENROAD,early_split)
+
+$(TOP_BUILD)/early_eco.sig: $(TOP_BUILD)/early_split.odb top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/early_split.odb $(TOP_BUILD)/early_split.spef \
+	  $(TOP_BUILD)/tree_loads.tcl $(TOP_COMMON) $(TOP_FLOW)/early_balance.tcl $(TOP_FLOW)/eco_route.tcl \
+	  $(TOP_TREE_SCRIPTS)
+
+$(TOP_BUILD)/early_eco.odb: $(TOP_BUILD)/early_eco.sig
+	$(call TOP_OPENROAD,early_balance)
+	head -5 $(TOP_BUILD)/reports/early_eco.rpt
+
+$(TOP_BUILD)/clock_eco.sig: $(TOP_BUILD)/early_eco.odb top-force
+	$(top_require)
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/early_eco.odb $(TOP_BUILD)/early_eco.spef \
 	  $(TOP_COMMON) $(TOP_FLOW)/clock_eco.tcl $(TOP_FLOW)/clock_sinks.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_TREE_SCRIPTS)
 
 $(TOP_BUILD)/clock_eco.odb: $(TOP_BUILD)/clock_eco.sig
@@ -346,13 +366,14 @@ $(TOP_VIEW_DIR)/ibuf_top_%.lib: $(TOP_BUILD)/views.sig
 $(TOP_BUILD)/reports/final.png: $(TOP_BUILD)/final.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(call TOP_OPENROAD,picture)
 
-.PHONY: top-cts top-groute top-route top-eco top-slew top-hold top-clock-eco top-hold-eco top-final top-views
+.PHONY: top-cts top-groute top-route top-eco top-slew top-hold top-early-eco top-clock-eco top-hold-eco top-final top-views
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/routed.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-slew: $(TOP_BUILD)/slew.odb
 top-hold: $(TOP_BUILD)/hold.odb
+top-early-eco: $(TOP_BUILD)/early_eco.odb
 top-clock-eco: $(TOP_BUILD)/clock_eco.odb
 top-hold-eco: $(TOP_BUILD)/hold_eco.odb
 top-final: $(TOP_FINAL) $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png $(TOP_HANDOFF)

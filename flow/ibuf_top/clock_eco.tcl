@@ -21,7 +21,7 @@ source flow/scripts/setup.tcl
 source $::env(TOP_FLOW)/stage.tcl
 source $::env(TOP_FLOW)/eco_route.tcl
 source $::env(TOP_FLOW)/clock_sinks.tcl
-open_tree_design $build_dir/hold.odb $build_dir/hold.spef 1
+open_tree_design $build_dir/early_eco.odb $build_dir/early_eco.spef 1
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.10
 
@@ -48,7 +48,7 @@ utl::info FLW 589 "[expr {[llength $moves] / 2}] trunk buffers stand between a r
 
 if {[dict size $slow_nets] == 0 && [llength $moves] == 0} {
   save_stage clock_eco
-  file copy -force $build_dir/hold.spef $build_dir/clock_eco.spef
+  file copy -force $build_dir/early_eco.spef $build_dir/clock_eco.spef
   exit
 }
 
