@@ -262,6 +262,9 @@ At the clock tree the whole hierarchy's core insertion is 438 to 515 ps at SS wi
 Later runs feed the SRAM pairs from tap buffers in the bank gaps (run ``top-groute-4``), and the slew stage drives the far end of the early branch's western half from a repeater (run ``top-hold-1``).
 On the finished layout of run ``top-hold-1`` the hierarchy's core insertion is 442.2 to 526.3 ps at SS with 84.1 ps of skew, and the SRAM clock pins run 69.0 to 172.7 ps ahead of the flops' mean at SS.
 The SRAMs behind tap 4 (69.0 ps) run less far ahead than the planned 80 ps, and delay buffers of the hold stage carry their input hold.
+The tree builder sizes the early branch on placement estimates, and once routed each of its two halves can be one long net to eight loads (run ``make-signoff-4``: up to 529 ps of input slew at SS at the eastern taps, against 320).
+After the hold stage an early-branch stage therefore gives every early-branch net with a load over 300 ps at SS a chain of BUFx12f repeaters to each group of loads within 15 um, the first 8 um from the driver and one more every 60 um.
+Delay chains then bring the gates and SRAMs back to the targets above, on the repeaters' extracted wires. Chains are only added, so a gate that comes out late stays late.
 On the routed top a last clock stage puts a repeater in front of any register or SRAM clock pin over 56 ps at TT (the specification allows 60 ps), for the loads within 15 um of that pin.
 
 Port budgets count from the mean clock arrival at the level's registers, so insertion delay does not consume them.

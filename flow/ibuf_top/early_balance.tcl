@@ -27,6 +27,15 @@ proc output_net {inst} {
   return NULL
 }
 
+proc output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 601 "net [$net getName] has no driver"
+}
+
 # Registers behind a clock gate, by instance name
 proc gated_registers {gate} {
   set found {}
@@ -103,8 +112,10 @@ foreach sram $srams {
   set count [expr {int(round(($target - $arrival) / $fast_step))}]
   utl::info FLW 595 [format "%s clock at %.1f ps at FF, target %.1f ps, %d delay buffers" \
     [$sram getName] $arrival $target [expr {max(0, $count)}]]
+  # The chain goes in front of the SRAM's own clock buffer, since a delay
+  # buffer cannot drive the macro's clock pin within the clock slew limit.
   if {$count > 0} {
-    set iterm [$sram findITerm clk]
+    set iterm [[output_driver [[$sram findITerm clk] getNet]] findITerm A]
     dict set touched [[$iterm getNet] getName] 1
     set prefix [string map {/ _} "[$sram getName]_early_delay"]
     delay_chain $iterm $count $delay_master $prefix
