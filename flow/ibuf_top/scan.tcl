@@ -149,7 +149,10 @@ proc chain_head {port} {
 }
 
 # The pin that the chain's last flop drives: the port, or the input of the
-# first buffer on its way out
+# first buffer on its way out. The walk stops at a net with other loads, since
+# repair can buffer the last flop's output for its functional loads and the
+# port together, and moving that buffer's input would move those loads too
+# (five u_xbar registers in run make-signoff-5).
 proc chain_tail {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set sink $bterm
@@ -159,12 +162,16 @@ proc chain_tail {port} {
       return $sink
     }
     set driver NULL
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } else {
+        incr loads
       }
     }
-    if {$driver eq "NULL" || [string match SDFH* [[$driver getMaster] getName]]} {
+    incr loads [llength [$net getBTerms]]
+    if {$loads > 1 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
       return $sink
     }
     set sink [$driver findITerm A]
