@@ -513,15 +513,16 @@ balance_scan_clock $step_delay $delay_master
 
 legalize_chains
 
-# TRUNK BUFFERS AT ROW ENDS
+# CLOCK BUFFERS AT ROW ENDS
 # Strong buffers of the ungated trunk and of the early branch switch in every
-# cycle. Those at a row end, beyond their rail's first via, move onto it
-# before any wire is routed, and the legalizer then keeps them within a few
-# sites of it.
+# cycle, and those of the bank read clocks in most. Those at a row end, beyond
+# their rail's first via, move onto it before any wire is routed, and the
+# legalizer then keeps them within a few sites of it. The rows end beside the
+# SRAM columns, where the tree builder's legalizer leaves many of them.
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
 set moved {}
-foreach {inst target} [row_end_buffers {*core_clock_root* *core_clock_early* early_tap_net_*} {BUFx12* BUFx16f_* BUFx24_*}] {
+foreach {inst target} [row_end_buffers {clknet_* core_clock_* early_tap_net_* sram_clock_*} {BUFx12* BUFx16f_* BUFx24_*}] {
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set x [expr {(($target - [[$inst getMaster] getWidth] / 2) / $site_width) * $site_width}]
   utl::info FLW 315 [format "%s moves from x %.3f um towards the via at %.3f um" [$inst getName] \
@@ -547,7 +548,7 @@ foreach {inst target} $moved {
     utl::warn FLW 316 [format "%s stands %.2f um from its via after legalization" [$inst getName] $distance]
   }
 }
-utl::info FLW 317 "[expr {[llength $moved] / 2}] trunk buffers moved off row ends"
+utl::info FLW 317 "[expr {[llength $moved] / 2}] clock buffers moved off row ends"
 estimate_parasitics -placement
 puts "after balancing"
 report_insertion
