@@ -2,30 +2,30 @@
 
 Hammamet-IBUF is the ingress buffer of one quarter of a 32-port 50GbE aggregation switch, built in ASAP7 for a 1.0 GHz core clock at SS, 0.63 V, 100 C. Eight receive ports of 128 bits at 390.625 MHz pass through elastic buffers into the core clock, are classified into two priorities and tail-dropped, and are stored in two SRAM banks per port. A packer at the top fills one 256-bit slot per core cycle from the sixteen queue heads by deficit-weighted priority. The design is eight hardened copies of the port partition `ibuf_port` and a top `ibuf_top` with sixteen fakeram_256x128 macros.
 
-![Routed ibuf_top, run make-signoff-3](doc/ibuf_top_layout.png)
+![Routed ibuf_top, run make-signoff-5](doc/ibuf_top_layout.png)
 
-The routed top `ibuf_top` (501.62 x 260 um, run `make-signoff-3`, RTL of commit 4326411), with the partitions at the north and south edges and the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden. The partition's picture (115.02 x 57.51 um, run `make-signoff-4`, present RTL) is `doc/ibuf_port_layout.png`.
+The routed top `ibuf_top` (508.10 x 260 um, run `make-signoff-5`, present RTL, not signed off), with the partitions at the north and south edges and the SRAM row and the top's logic in the central band. Fill and the supply grid are hidden. The partition's picture (115.02 x 57.51 um, run `make-signoff-4`, present RTL) is `doc/ibuf_port_layout.png`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS | setup +10.6 ps at SS (output `wr0_addr[1]`; +16.3 ps into registers), hold +8.0 ps at FF in both modes (sign-off) | make-signoff-4 |
-| Core clock, top, setup | 1.0 GHz at SS | +8.1 ps at SS (sign-off, output `nbr_out[467]`; +35.5 ps into registers) | make-signoff-3 |
-| Hold, top, functional | met at SS, TT, FF | +7.0, +17.1 and +8.3 ps (sign-off); +7.0, +10.9 and +4.2 ps in flat timing | make-signoff-3 |
-| Hold, top, shift mode | met at SS, TT, FF | +13.1, +17.1 and +8.3 ps (sign-off); +21.1, +17.1 and +9.1 ps in flat timing | make-signoff-3 |
+| Core clock, top, setup | 1.0 GHz at SS | +4.0 ps at SS (sign-off, output `nbr_out[352]`; +8.6 ps into registers) | make-signoff-5 |
+| Hold, top, functional | met at SS, TT, FF | +17.7, +16.4 and +7.2 ps (sign-off); +17.7, +12.3 and -2.2 ps in flat timing (missed at FF) | make-signoff-5 |
+| Hold, top, shift mode | met at SS, TT, FF | +8.8, +15.0 and +3.9 ps (sign-off); +21.3, +16.4 and +8.5 ps in flat timing | make-signoff-5 |
 | Cells, partition | 22,000 | 23,066 at synthesis (`DESC_DEPTH` 16) | make-signoff-4 |
-| Cells, top | 19,000 | 29,795 at synthesis | make-signoff-3 |
+| Cells, top | 19,000 | 29,803 at synthesis | make-signoff-5 |
 | Segment fill, sustained workload | at least 90% | 99.94% | make-signoff-4 (bench) |
 | Partition utilization | 58%, 2:1 | 58.3%, 2.000:1 | make-signoff-4 |
-| Core insertion and skew | 600 ps, 100 ps | 393.7 to 492.4 ps, skew 98.7 ps at SS and 89.1 ps at FF (flat, 19,369 core flops) | make-signoff-3 |
-| Receive insertion and skew | 350 ps, 80 ps | 247.5 to 272.4 ps, skew 24.3 ps at SS (flat) | make-signoff-3 |
-| Top channels | at most 12 um | 11.98 um | make-signoff-3 |
-| SLVT share | at most 25% of cells | 0.2% partition (make-signoff-4), 0.6% top (make-signoff-3) | see cell |
-| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.24% partition (make-signoff-4); top 1.55% VDD (missed) and 1.33% VSS (make-signoff-3) | see cell |
-| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (1 cell, make-signoff-4), 2.30% top (1,969 cells, make-signoff-3) | see cell |
+| Core insertion and skew | 600 ps, 100 ps | 432.7 to 517.1 ps, skew 84.3 ps at SS and 65.8 ps at FF (flat, 20,473 core flops) | make-signoff-5 |
+| Receive insertion and skew | 350 ps, 80 ps | 250.1 to 273.7 ps, skew 23.0 ps at SS (flat) | make-signoff-5 |
+| Top channels | at most 12 um | 11.99 um | make-signoff-5 |
+| SLVT share | at most 25% of cells | 0.2% partition (make-signoff-4), 0.6% top (make-signoff-5) | see cell |
+| Static IR drop | 0.5% partition, 1.5% top, 2% in all | 0.24% partition (make-signoff-4); top 1.55% VDD (missed) and 1.33% VSS on the RTL of commit 4326411 (make-signoff-3), not read on the present RTL (make-signoff-5) | see cell |
+| Hold-buffer area | under 8% partition, 10% top | 0.00% partition (1 cell, make-signoff-4), 3.41% top (3,036 cells, make-signoff-5) | see cell |
 
-Rows of run `make-signoff-3` are of the top built on the RTL of commit 4326411, before the last repairs. The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate. *Runs* (`runs/index.rst`) lists every run.
+Rows of run `make-signoff-5` are of a top layout in which one functional net is wrong (*Status*). The fakeram_256x128 macro has a typical view only, so every top figure that involves it is an estimate. *Runs* (`runs/index.rst`) lists every run.
 
 ## Status
 
@@ -33,16 +33,18 @@ The RTL last changed at commits d66cff2, 8f902e0 and cac98ad. The APB crossing t
 
 The partition `ibuf_port` is signed off on the present RTL: SIGNOFF PASS (signoff 1.6d, 26 checks, `--record`) on the layout of run `make-signoff-4`, built with the flow of commit e4986b0, and its figures are recorded in `runs/signoff.csv`. Its target scripts, the scan flush of its final netlist and the four-state reset check pass on that layout.
 
-The top `ibuf_top` is not signed off on the present RTL. Its last sign-off, of run `make-signoff-3` on the RTL of commit 4326411, gave SIGNOFF FAIL with 28 checks passed and one failed, ir: 1.55% on VDD against the top's 1.5%, under the early clock branch's first buffer (`clkbuf_1_0_0_core_clock_early`), which stood at the west end of a row 4 um from its rail's first via. Every other check passed there, slack among them, which judged every setup and hold item of both modes at SS, TT and FF, and flat timing, the reset check, the scan flush of the hierarchy (37 chains) and the top's target scripts passed. The top's figures in the table and in `runs/signoff.csv` come from that run. Run `make-signoff-4` builds the top of the present RTL on the new partition, with a tree stage that moves strong trunk and early-branch buffers off row ends before routing and gives registers on branch nets their own delay chains. That run's top flow stopped in its last hold round, whose slow session found the early branch's two eastern taps over the 320 ps slew limit (529.2 and 482.3 ps at SS), so the top has no final layout of the present RTL, and *make signoff after the repairs of the APB crossing, the writer and the receive start* (`runs/make-signoff-4.rst`) gives the stages that it reached. After its hold stage the flow read setup +10.2 ps at SS and hold +14.0 ps at SS and +8.5 ps at FF, no trunk clock buffer at a row end, and a core skew of 114.5 ps at SS.
+The top `ibuf_top` is not signed off on the present RTL. Run `make-signoff-5` built its final layout, with two new stages after the hold stage that give the early clock branch's long nets repeaters and balance its gates and SRAMs again (commits 2b1caa2 and 72525a1), and its sign-off gave SIGNOFF FAIL with 24 checks passed, slack among them (every setup and hold item of both modes at SS, TT and FF), drc, lvs, clocks and routing. Equivalence and every gate-level bench run failed on one net: the tree stage's re-stitching of the scan chains had moved the input of a repair buffer that fed both `scan_out[32]` and five crossbar registers, so bit 20 of every segment of column 0 carried the wrong data. Commit 87b94ae fixes the chain's tail walk, which needs a new layout from the placement stage on. Power and drop could not run, since the workload fails on that netlist. The rtl check also failed, on 804 registers of the packer, crossbar and slot output, and fails the same way on the layout before the scan fault; its cause is open. Flat timing missed hold at FF by 2.2 ps on one path, and the target scripts passed every item that they could read, with a flat core skew of 84.3 ps at SS. *Early branch repeaters and balance on the routed top* (`runs/make-signoff-5.rst`) has the figures. The top's last sign-off that failed only on drop is that of run `make-signoff-3`, on the RTL of commit 4326411 (1.55% on VDD against 1.5%), and its recorded figures are still the top's rows of `runs/signoff.csv`.
 
 The top's constraints time the MAC inputs against the mean arrival at the partitions' receive registers, through one virtual clock per port (*Plan*, Clock plan and budgets), so sign-off judges every functional hold item of the top, and there is no pending row.
 
 ## Open items
 
-- Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off), under the early branch's first buffer at a row end beside an SRAM column. The tree stage now moves every strong buffer of the ungated trunk and the early branch that stands between a row end and its rail's first via onto that via before routing (commit 02fe280), so that its net is routed once, from there. Run `make-signoff-4` carries it, and no sign-off has yet read the drop of such a layout.
-- The early branch's eastern half in run `make-signoff-4` is one net to 8 loads over 190 x 126 um, the taps of bank gaps 3 and 7 above the SRAM row and clock gates' delay buffers below it. The slew stage's repeater served the gates and left the taps, which reached 529.2 ps of slew at SS, and the last hold round stopped on its slew check. The tree stage must give the early branch short nets, taps apart from gates, before the gates are balanced.
-- Core skew of the top of run `make-signoff-4`: 114.5 ps at SS in the flow after the hold stage, against 100 ps. The slew stage's repeater on the early branch's eastern half (398.6 ps of input slew at its taps) took a clock gate's delay buffer, and that gate's registers (`u_regs/g_port[7]` copy registers) came out 57 ps ahead of the mean, since the tree stage had balanced them on the slow slope. The early branch needs that repeater in the tree stage, ahead of the gate balance. The run's target scripts have not read it yet.
-- Thin margins at the top (run `make-signoff-3`): core skew of 98.7 ps at SS against 100 ps, flat timing's setup of +3.3 ps at SS inside `u_port4` (the elastic buffer's read pointer into the classifier's word register), which read +11.9 ps in the partition's own sign-off, and SRAM clock pins as little as 67.4 ps ahead of the flops' mean at SS, against the plan's 80 ps. Two flow changes in run `make-signoff-4` aim at the first two: registers that the top's tree builder hangs on a branch net get delay chains (commit 96b377a), and the partition's ECO stage swaps cells to SLVT up to a 10 ps margin (commit e4986b0, partition setup +10.6 ps). The new partition's core spread rose to 41.2 ps at SS, from the writer's held word behind its own clock gate. Balancing gated branches at their gates (commit 6c9a924) took it to 17.9 ps at the tree stage, and moving every strong clock buffer off row ends (commit 0fa0b4b) takes 36 more buffers, mostly of the bank read clocks. Both were taken back in commit e4e1cb5 so that the run can finish on the flow that built it, and return with the next layout if its sign-off asks for them. No flat timing or flat skew of a layout with these changes has been read yet.
+- The rtl check of the top fails on the present RTL (run `make-signoff-5`): 804 registers of the packer, crossbar, slot output and the register block's segment counter differ from the RTL, and 415 registers of the RTL (among them `u_packer.deficit[8]`) and 388 of the netlist find no partner. It fails the same way on the tree stage's input database, so the layout's scan fault is not its cause, and it passes again on the layout and RTL of run `make-signoff-3`. The packer's RTL is unchanged since then, but its synthesized netlist is not (7,974 cells against 8,088; a new synthesis today gives the same netlist byte for byte). The synthesized netlist passes all twelve bench runs in sign-off's gate-level check, from four start states each. The names left over are bits of flattened arrays (`u_packer.deficit[0][13]` against `u_packer.deficit[8][0]`), so a wrong pairing of registers is one possible cause, but none is shown yet. The check had not run on the present RTL before.
+- A new top layout is needed for the scan fix of commit 87b94ae. Run `make-signoff-6` started it from the placement stage, with the row-end move for every strong clock buffer (commit d0871aa), and had not finished when this was written.
+- Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off), under the early branch's first buffer at a row end beside an SRAM column. The tree stage now moves strong clock buffers that stand between a row end and their rail's first via onto that via before routing (commits 02fe280 and d0871aa). No sign-off has read the drop of such a layout: in run `make-signoff-5` the power and drop checks could not run.
+- Flat hold at FF in run `make-signoff-5`: -2.2 ps from `u_regs/g_port[0].copy_wdata[10]` into `u_port0`, a path that the last hold round's flat session had read at +4.1 ps and buffered. That round's reroutes moved it by some 14 ps, more than its 8 ps margin allows for.
+- The tree stage still builds the early branch on placement estimates, and each half of it came out as one long net (run `make-signoff-4`, up to 529.2 ps of slew at SS). The early-branch stages after the hold stage repair it on the routed layout (65.3 ps), but the gates are then balanced a second time, with chains that are only added: `u_regs/g_port[4]`'s copy registers stay 22 ps behind the ungated mean, and the SRAMs of bank pairs 0, 4 and 7 22 to 41 ps behind their target at FF.
+- Thin margins at the top (run `make-signoff-5`): setup +4.0 ps at SS at the output `nbr_out[352]`, whose register hangs on a late leaf behind four delay buffers, and shift-mode hold +3.9 ps at FF. The partition's core spread is 41.2 ps at SS, from the writer's held word behind its own clock gate. Balancing gated branches at their gates (commit 6c9a924, taken back in e4e1cb5) took it to 17.9 ps at the tree stage. It would take a new partition layout and is not in the flow.
 - Mutants 34 (`ibuf_writer`) and 6 (`ibuf_rx_in`) survive in the top's mutants check, which passes (CI on commit 674f476). Mutant 34 only holds the end word of a frame for one cycle when the previous frame's descriptor is pushed in that cycle, which the specification does not time, and mutant 6 flips a bit of a restart word's empty field that nothing reads. No test was added. The record of run `top-hold-1` gives the reasoning, where the same mutant is numbered 32.
 - Mutant 29 (27 in run `make-signoff-3`) survives in the partition's mutants check, which passes (run `make-signoff-4`). It holds `rx_clear` at 1 in the receive side's flush condition of `ibuf_elastic`. By reasoning, it differs from the design only when a core reset of one or two cycles lets both of the core side's handshake levels reach the receive side in the same receive edge: the receive side then flushes one receive cycle early, while it still accepts words, and the port reopens one receive cycle early. A core reset clears `ENABLE`, so nothing at the ports shows it. A trial bench of the partition with an assertion on that internal condition caught it on RTL, but the mutants check simulates a flat netlist without those names, so the trial was not kept and no test was added.
 - A frame whose first word meets a full elastic buffer is lost without a count (*Interface*, Receive port). The write budget keeps the buffer from filling at line rate (*Plan*), and the bench's `runts,restarts` run checks it with back-to-back runts and frames ended by a start of frame, but no counter would show such a loss.
