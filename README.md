@@ -39,7 +39,7 @@ The top's constraints time the MAC inputs against the mean arrival at the partit
 
 ## Open items
 
-- The rtl check of the top fails on the present RTL (run `make-signoff-5`): 804 registers of the packer, crossbar, slot output and the register block's segment counter differ from the RTL, and 415 registers of the RTL (among them `u_packer.deficit[8]`) and 388 of the netlist find no partner. It fails the same way on the tree stage's input database, so the layout's scan fault is not its cause, and it passes again on the layout and RTL of run `make-signoff-3`. The packer's RTL is unchanged since then, but its synthesized netlist is not (7,974 cells against 8,088; a new synthesis today gives the same netlist byte for byte). The synthesized netlist passes all twelve bench runs in sign-off's gate-level check, from four start states each. The names left over are bits of flattened arrays (`u_packer.deficit[0][13]` against `u_packer.deficit[8][0]`), so a wrong pairing of registers is one possible cause, but none is shown yet. The check had not run on the present RTL before.
+- The rtl check of the top fails on the present RTL (run `make-signoff-5`): 804 registers of the packer, crossbar, slot output and the register block's segment counter differ from the RTL, and 415 registers of the RTL (among them `u_packer.deficit[8]`) and 388 of the netlist find no partner. It fails the same way on the tree stage's input database, so the layout's scan fault is not its cause, and it passes again on the layout and RTL of run `make-signoff-3`. The packer's RTL is unchanged since then, but its synthesized netlist is not (7,974 cells against 8,088; a new synthesis today gives the same netlist byte for byte). The synthesized netlist passes all twelve bench runs in sign-off's gate-level check, from four start states each. The names left over are bits of flattened arrays. Synthesis names the packer's sixteen 13-bit deficits `deficit[0][0..103]` and `deficit[1][0..103]`, eight queues each, so the netlist's `deficit[1][0]` is queue 8's bit 0 (its cone reads `quantum[88]`, in this run's netlist and in that of `make-signoff-3` alike), while the RTL's `deficit[1][0]` is queue 1's. The check reports exactly that pair as different and leaves the RTL's `deficit[8]` and the netlist's `deficit[0][13..25]` (queue 1) without a partner, so it paired the two registers by their equal names. The crossbar's `column_out` and `select` arrays are named the same way. Whether the check or the synthesized names must change is not settled; the next layout's sign-off shows whether the failure stays. The check had not run on the present RTL before.
 - A new top layout is needed for the scan fix of commit 87b94ae. Run `make-signoff-6` started it from the placement stage, with the row-end move for every strong clock buffer (commit d0871aa), and had not finished when this was written.
 - Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off), under the early branch's first buffer at a row end beside an SRAM column. The tree stage now moves strong clock buffers that stand between a row end and their rail's first via onto that via before routing (commits 02fe280 and d0871aa). No sign-off has read the drop of such a layout: in run `make-signoff-5` the power and drop checks could not run.
 - Flat hold at FF in run `make-signoff-5`: -2.2 ps from `u_regs/g_port[0].copy_wdata[10]` into `u_port0`, a path that the last hold round's flat session had read at +4.1 ps and buffered. That round's reroutes moved it by some 14 ps, more than its 8 ps margin allows for.
