@@ -7,7 +7,7 @@ TOP_SIGNATURE := flow/scripts/signature.sh
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-route-check top-placeholder top-force
 
-top-synth: $(TOP_BUILD)/synth.v
+top-synth: $(TOP_BUILD)/synth.v $(TOP_BUILD)/synth_named.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/placed.odb
@@ -73,6 +73,11 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sig | $(TOP_MADE_HERE)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 	perl -0pe 's/\bibuf_port #\((?:[^()]|\([^()]*\))*\)\s*/ibuf_port /g' $(TOP_ORFS_RESULTS)/1_2_yosys.v > $@
 	cp $(TOP_BUILD)/reports/asap7/ibuf_top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
+
+# Sign-off compares a copy of the netlist in which the packer's per-queue
+# arrays carry their RTL names, as the final layout does.
+$(TOP_BUILD)/synth_named.v: $(TOP_BUILD)/synth.v $(TOP_FLOW)/register_names.py $(TOP_FLOW)/array_registers.txt
+	python3 $(TOP_FLOW)/register_names.py $(TOP_FLOW)/array_registers.txt $< $@
 
 # PLACE AND ROUTE STAGES
 # Each stage runs when the digest of its inputs changes. The environment
@@ -300,7 +305,8 @@ TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v 
 
 $(TOP_BUILD)/final.sig: $(TOP_BUILD)/hold_eco.odb top-force
 	$(top_require)
-	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold_eco.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl
+	$(TOP_SIGNATURE) $@ --text "$(TOP_SETTINGS)" $(TOP_BUILD)/hold_eco.odb $(TOP_COMMON) $(TOP_FLOW)/final.tcl \
+	  $(TOP_FLOW)/register_names.tcl $(TOP_FLOW)/array_registers.txt
 
 $(TOP_FINAL) &: $(TOP_BUILD)/final.sig
 	$(call TOP_OPENROAD,final)
@@ -376,5 +382,5 @@ top-hold: $(TOP_BUILD)/hold.odb
 top-early-eco: $(TOP_BUILD)/early_eco.odb
 top-clock-eco: $(TOP_BUILD)/clock_eco.odb
 top-hold-eco: $(TOP_BUILD)/hold_eco.odb
-top-final: $(TOP_FINAL) $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png $(TOP_HANDOFF)
+top-final: $(TOP_FINAL) $(TOP_BUILD)/synth_named.v $(TOP_BUILD)/final.gds $(TOP_BUILD)/reports/final.png $(TOP_HANDOFF)
 top-views: $(TOP_HANDOFF)

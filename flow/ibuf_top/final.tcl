@@ -1,5 +1,13 @@
 source flow/scripts/setup.tcl
+source $::env(TOP_FLOW)/register_names.tcl
 read_db $build_dir/hold_eco.odb
+
+# REGISTER NAMES
+# Synthesis names the packer's per-queue arrays in two halves of eight queues,
+# so the netlist's deficit[1][0] is queue 8's bit 0. Sign-off's RTL comparison
+# paired it with the RTL's deficit[1][0] by name and failed (run
+# make-signoff-5). The final netlist carries the RTL names.
+rename_array_registers $::env(TOP_FLOW)/array_registers.txt
 
 # FILL
 # Plain fillers only, since decap cells after routing can break spacing to
