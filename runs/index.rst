@@ -68,7 +68,7 @@ make-signoff-5 top   72525a1     sign-off     +4.0 (sign-off)    0         +3.9 
 - ``make-signoff-2``: ``make signoff`` from a clean checkout on the present flow. The partition, rebuilt from the frozen RTL, failed its first sign-off on one net over the slew limit and on shift-mode hold at five crossing flops, passed after the fix of commit f525e60 (SIGNOFF PASS, 25 checks), and the top reached its final layout (flow figures in the second row) but its sign-off had not ended when these rows were written, and flat timing failed on hold (-1.7 ps at FF, -13.9 ps in shift mode at SS), see *make signoff on the present flow, from a clean checkout*.
 - ``make-signoff-3``: ``make signoff`` from a clean checkout after the RTL repairs of commit f03b3f4 and the top's new MAC input constraints. The partition failed its first sign-off on two crossing names and the recorded count of excepted endpoints, and passed after commit 229aa83 (SIGNOFF PASS, 26 checks, recording run), and again on the files of 7756f02 (27 checks). The top's slew stage stopped once on a partition bus pin (fixed in 888010b). Its first sign-off, the first to judge every functional hold item, failed on shift-mode hold at SS, clock-pin slew at TT and static drop, and flat timing on hold at FF. The last repair stages of commits 7b214a6 to f4eb41d followed, and the third sign-off (second row, ``--record``) failed only on static drop on VDD, 1.55% against 1.5%. See *make signoff after the three RTL repairs*.
 - ``make-signoff-4``: ``make signoff`` from a clean checkout after the RTL repairs of commits d66cff2, 8f902e0 and cac98ad and the top's new tree steps. The partition's ECO stage now swaps to the 10 ps margin (commit e4986b0), and the partition passed sign-off on the second try (SIGNOFF PASS, 26 checks, recording run), the first failing only the record check on figures that moved with the RTL. The top's flow stopped in its last hold round on the early branch's eastern taps over the slew limit (529.2 ps at SS), with the flow figures after the hold stage in the second row and a core skew of 114.5 ps in the flow. See *make signoff after the repairs of the APB crossing, the writer and the receive start*.
-- ``make-signoff-5``: ``make signoff`` in the build folder of ``make-signoff-4`` with two new stages after the hold stage that put repeaters on the early branch's long nets and balance its gates and SRAMs again (commits 2b1caa2 and 72525a1). The early branch's worst input slew fell from 529.2 to 65.3 ps at SS and flat core skew read 84.3 ps at SS. Sign-off failed (SIGNOFF FAIL, 24 checks passed, slack among them) on equivalence and the gate-level runs, from a functional net that the tree stage's scan re-stitching moved (fixed in 87b94ae), on the rtl check, whose cause is open, and on power and drop, which could not run. Flat timing failed on one hold path at FF (-2.2 ps). See *Early branch repeaters and balance on the routed top*.
+- ``make-signoff-5``: ``make signoff`` in the build folder of ``make-signoff-4`` with two new stages after the hold stage that put repeaters on the early branch's long nets and balance its gates and SRAMs again (commits 2b1caa2 and 72525a1). The early branch's worst input slew fell from 529.2 to 65.3 ps at SS and flat core skew read 84.3 ps at SS. Sign-off failed (SIGNOFF FAIL, 24 checks passed, slack among them) on equivalence and the gate-level runs, from a functional net that the tree stage's scan re-stitching moved (fixed in 87b94ae), on the rtl check, which paired registers by names that synthesis gives to other elements of the packer's arrays (fixed in 4b592e2), and on power and drop, which could not run. Flat timing failed on one hold path at FF (-2.2 ps). See *Early branch repeaters and balance on the routed top*.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.

@@ -76,7 +76,9 @@ Power and drop did not run, since the workload fails on the final netlist, so th
 
 Equivalence and the gate-level runs fail on one net. The tree stage re-stitches the top's scan chains in the tree's order, and the chain's tail walk (``chain_tail`` in the scan script) went back from ``scan_out[32]`` through every buffer to the chain's last flop. One of those buffers, ``wire18765``, was a repair buffer that drove both the scan-out path and five ``u_xbar`` registers' logic from ``u_bank_p1_b1``'s ``read_data[84]``, and its input moved to the new last flop (``u_regs`` ``slot_count[4]``). On the tree stage's input database (``tree_main.odb``) the connection is right, and on its output (``tree.odb``) it is wrong. Bit 20 of every segment of column 0 then carried the wrong data, which is the bit that every gate-level run flags. Commit 87b94ae stops the walk at the first net with other loads. On the tree stage's input database the new walk gives the same tail pin for chains 33 to 36 and ``wire18764/A`` in place of ``wire18765/A`` for chain 32. The fix needs a new layout from the placement stage on. On the tree stage's output of run ``make-signoff-6``, which has the fix, ``signoff run --only equiv`` (in a scratch folder, with that database as the final one) passes 6 of 6 items, and ``wire18765`` keeps its input.
 
-The rtl check fails on 804 registers of the packer, the crossbar, the slot output and the register block's segment counter, with 415 registers of the RTL and 388 of the netlist left without a partner, among them ``u_packer.deficit[8][*]`` and ``u_packer.deficit[0][13..25]``. It fails the same way on the tree stage's input database, before the scan fault, so the scan fault is not its cause. The same check on the layout and RTL of run ``make-signoff-3`` passes again today (run in a scratch folder, 133 s). The packer's RTL has not changed since that run, but its synthesized netlist has: 7,974 cells in this run's netlist against 8,088 in that of ``make-signoff-3``. A new synthesis of the present RTL in a scratch folder gives this run's netlist byte for byte. A sequential check of the two packer netlists from a zero state was not meaningful, since the two netlists store some registers inverted. Sign-off's gate-level check runs all twelve bench runs on the synthesized netlist, from four start states each, and every one passes, the scheduling and workload runs among them. The registers left without a partner are bits of flattened arrays. Synthesis names the packer's sixteen 13-bit deficits ``deficit[0][0..103]`` and ``deficit[1][0..103]``, eight queues each, so the netlist's ``deficit[1][0]`` is queue 8's bit 0: a script that walks that register's input cone in the synthesized netlist reaches ``quantum[88]``, in this run's netlist and in that of ``make-signoff-3`` alike. The RTL's ``deficit[1][0]`` is queue 1's. The check reports exactly that pair as different and leaves the RTL's ``deficit[8]`` and the netlist's ``deficit[0][13..25]`` (queue 1) without a partner, so it paired the two by their equal names, and the registers that they feed then differ too. The crossbar's ``column_out`` and ``select`` arrays are named the same way. Why the same names passed in ``make-signoff-3`` is not known, and whether the check or the synthesized names must change is not settled. This is the first rtl check of the top on the present RTL.
+The rtl check fails on 804 registers of the packer, the crossbar, the slot output and the register block's segment counter, with 415 registers of the RTL and 388 of the netlist left without a partner, among them ``u_packer.deficit[8][*]`` and ``u_packer.deficit[0][13..25]``. It fails the same way on the tree stage's input database, before the scan fault, so the scan fault is not its cause. The same check on the layout and RTL of run ``make-signoff-3`` passes again today (run in a scratch folder, 133 s). The packer's RTL has not changed since that run, but its synthesized netlist has: 7,974 cells in this run's netlist against 8,088 in that of ``make-signoff-3``. A new synthesis of the present RTL in a scratch folder gives this run's netlist byte for byte. A sequential check of the two packer netlists from a zero state was not meaningful, since the two netlists store some registers inverted. Sign-off's gate-level check runs all twelve bench runs on the synthesized netlist, from four start states each, and every one passes, the scheduling and workload runs among them. The registers left without a partner are bits of flattened arrays. Synthesis names the packer's sixteen 13-bit deficits ``deficit[0][0..103]`` and ``deficit[1][0..103]``, eight queues each, so the netlist's ``deficit[1][0]`` is queue 8's bit 0: a script that walks that register's input cone in the synthesized netlist reaches ``quantum[88]``, in this run's netlist and in that of ``make-signoff-3`` alike. The RTL's ``deficit[1][0]`` is queue 1's. The check reports exactly that pair as different and leaves the RTL's ``deficit[8]`` and the netlist's ``deficit[0][13..25]`` (queue 1) without a partner, so it paired the two by their equal names, and the registers that they feed then differ too. The crossbar's ``column_out`` and ``select`` arrays are named the same way. Why the same names passed in ``make-signoff-3`` is not known.
+To test the pairing, the two arrays' registers in a copy of the tree stage's output of run ``make-signoff-6`` were renamed to their RTL names (``deficit[h][13q+b]`` to ``deficit[8h+q][b]``, and ``head_length`` with 11 bits), and ``signoff run --only rtl`` on that copy passed 6 of 6 items, the crossbar and slot output among them.
+Commit 4b592e2 therefore gives those registers their RTL names: ``register_names.py`` writes ``synth_named.v``, the netlist that sign-off now compares, and the final stage renames the same registers in the database, both from one table. With that netlist and the renamed copy, ``--only equiv,rtl`` passed both checks, 6 of 6 items each. This is the first rtl check of the top on the present RTL.
 
 The project's checks on the same layout:
 
@@ -99,4 +101,4 @@ Static drop                    1.55% VDD               not read
 Next
 ----
 
-A new layout of the top from the placement stage, with the chain fix and the row-end move for every strong clock buffer (commit d0871aa), was started as run ``make-signoff-6``, in a new clone whose build folder began as a copy of this run's, so that only the stages whose inputs changed run again. The stages that it finishes are saved in its build folder. Before its sign-off, the rtl check's failure must be understood, since it does not depend on the layout.
+A new layout of the top from the placement stage, with the chain fix and the row-end move for every strong clock buffer (commit d0871aa), was started as run ``make-signoff-6``, in a new clone whose build folder began as a copy of this run's, so that only the stages whose inputs changed run again. The stages that it finishes are saved in its build folder. Its final stage will carry the register renaming of commit 4b592e2.

@@ -33,14 +33,14 @@ The RTL last changed at commits d66cff2, 8f902e0 and cac98ad. The APB crossing t
 
 The partition `ibuf_port` is signed off on the present RTL: SIGNOFF PASS (signoff 1.6d, 26 checks, `--record`) on the layout of run `make-signoff-4`, built with the flow of commit e4986b0, and its figures are recorded in `runs/signoff.csv`. Its target scripts, the scan flush of its final netlist and the four-state reset check pass on that layout.
 
-The top `ibuf_top` is not signed off on the present RTL. Run `make-signoff-5` built its final layout, with two new stages after the hold stage that give the early clock branch's long nets repeaters and balance its gates and SRAMs again (commits 2b1caa2 and 72525a1), and its sign-off gave SIGNOFF FAIL with 24 checks passed, slack among them (every setup and hold item of both modes at SS, TT and FF), drc, lvs, clocks and routing. Equivalence and every gate-level bench run failed on one net: the tree stage's re-stitching of the scan chains had moved the input of a repair buffer that fed both `scan_out[32]` and five crossbar registers, so bit 20 of every segment of column 0 carried the wrong data. Commit 87b94ae fixes the chain's tail walk, which needs a new layout from the placement stage on. Power and drop could not run, since the workload fails on that netlist. The rtl check also failed, on 804 registers of the packer, crossbar and slot output, and fails the same way on the layout before the scan fault; its cause is open. Flat timing missed hold at FF by 2.2 ps on one path, and the target scripts passed every item that they could read, with a flat core skew of 84.3 ps at SS. *Early branch repeaters and balance on the routed top* (`runs/make-signoff-5.rst`) has the figures. The top's last sign-off that failed only on drop is that of run `make-signoff-3`, on the RTL of commit 4326411 (1.55% on VDD against 1.5%), and its recorded figures are still the top's rows of `runs/signoff.csv`.
+The top `ibuf_top` is not signed off on the present RTL. Run `make-signoff-5` built its final layout, with two new stages after the hold stage that give the early clock branch's long nets repeaters and balance its gates and SRAMs again (commits 2b1caa2 and 72525a1), and its sign-off gave SIGNOFF FAIL with 24 checks passed, slack among them (every setup and hold item of both modes at SS, TT and FF), drc, lvs, clocks and routing. Equivalence and every gate-level bench run failed on one net: the tree stage's re-stitching of the scan chains had moved the input of a repair buffer that fed both `scan_out[32]` and five crossbar registers, so bit 20 of every segment of column 0 carried the wrong data. Commit 87b94ae fixes the chain's tail walk, which needs a new layout from the placement stage on. Power and drop could not run, since the workload fails on that netlist. The rtl check also failed, on 804 registers of the packer, crossbar and slot output, because it paired registers by names that synthesis had given to other elements of the packer's arrays; commit 4b592e2 gives those registers their RTL names at the final stage and in the netlist that sign-off compares. Flat timing missed hold at FF by 2.2 ps on one path, and the target scripts passed every item that they could read, with a flat core skew of 84.3 ps at SS. *Early branch repeaters and balance on the routed top* (`runs/make-signoff-5.rst`) has the figures. The top's last sign-off that failed only on drop is that of run `make-signoff-3`, on the RTL of commit 4326411 (1.55% on VDD against 1.5%), and its recorded figures are still the top's rows of `runs/signoff.csv`.
 
 The top's constraints time the MAC inputs against the mean arrival at the partitions' receive registers, through one virtual clock per port (*Plan*, Clock plan and budgets), so sign-off judges every functional hold item of the top, and there is no pending row.
 
 ## Open items
 
-- The rtl check of the top fails on the present RTL (run `make-signoff-5`): 804 registers of the packer, crossbar, slot output and the register block's segment counter differ from the RTL, and 415 registers of the RTL (among them `u_packer.deficit[8]`) and 388 of the netlist find no partner. It fails the same way on the tree stage's input database, so the layout's scan fault is not its cause, and it passes again on the layout and RTL of run `make-signoff-3`. The packer's RTL is unchanged since then, but its synthesized netlist is not (7,974 cells against 8,088; a new synthesis today gives the same netlist byte for byte). The synthesized netlist passes all twelve bench runs in sign-off's gate-level check, from four start states each. The names left over are bits of flattened arrays. Synthesis names the packer's sixteen 13-bit deficits `deficit[0][0..103]` and `deficit[1][0..103]`, eight queues each, so the netlist's `deficit[1][0]` is queue 8's bit 0 (its cone reads `quantum[88]`, in this run's netlist and in that of `make-signoff-3` alike), while the RTL's `deficit[1][0]` is queue 1's. The check reports exactly that pair as different and leaves the RTL's `deficit[8]` and the netlist's `deficit[0][13..25]` (queue 1) without a partner, so it paired the two registers by their equal names. The crossbar's `column_out` and `select` arrays are named the same way. Whether the check or the synthesized names must change is not settled; the next layout's sign-off shows whether the failure stays. The check had not run on the present RTL before.
-- A new top layout is needed for the scan fix of commit 87b94ae. Run `make-signoff-6` started it from the placement stage, with the row-end move for every strong clock buffer (commit d0871aa), and had not finished when this was written.
+- The rtl check of the top failed on the present RTL (run `make-signoff-5`) on 804 registers of the packer, crossbar and slot output. Synthesis names the packer's sixteen-entry arrays `deficit` and `head_length` in two halves of eight queues, so the netlist's `deficit[1][0]` is queue 8's bit 0 (its cone reads `quantum[88]`), and the check paired it with the RTL's `deficit[1][0]`, queue 1's, by name. Since commit 4b592e2 sign-off compares a copy of the synthesized netlist in which those registers carry their RTL names (`synth_named.v`), and the final stage renames them the same way. On the tree stage's output of run `make-signoff-6`, so renamed, the rtl and equivalence checks pass (6 of 6 items each, run in a scratch folder). No final layout with the renaming has been signed off yet. Why the same names passed in run `make-signoff-3` is not known.
+- A new top layout is needed for the scan fix of commit 87b94ae. Run `make-signoff-6` started it from the placement stage, with the row-end move for every strong clock buffer (commit d0871aa), and had not finished when this was written. Its tree stage's output passes the equivalence check (6 of 6 items, run in a scratch folder), where that of `make-signoff-5` had moved the crossbar's net.
 - Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off), under the early branch's first buffer at a row end beside an SRAM column. The tree stage now moves strong clock buffers that stand between a row end and their rail's first via onto that via before routing (commits 02fe280 and d0871aa). No sign-off has read the drop of such a layout: in run `make-signoff-5` the power and drop checks could not run.
 - Flat hold at FF in run `make-signoff-5`: -2.2 ps from `u_regs/g_port[0].copy_wdata[10]` into `u_port0`, a path that the last hold round's flat session had read at +4.1 ps and buffered. That round's reroutes moved it by some 14 ps, more than its 8 ps margin allows for.
 - The tree stage still builds the early branch on placement estimates, and each half of it came out as one long net (run `make-signoff-4`, up to 529.2 ps of slew at SS). The early-branch stages after the hold stage repair it on the routed layout (65.3 ps), but the gates are then balanced a second time, with chains that are only added: `u_regs/g_port[4]`'s copy registers stay 22 ps behind the ungated mean, and the SRAMs of bank pairs 0, 4 and 7 22 to 41 ps behind their target at FF.
