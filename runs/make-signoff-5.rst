@@ -83,7 +83,7 @@ Commit 4b592e2 therefore gives those registers their RTL names: ``register_names
 The project's checks on the same layout:
 
 - The four-state reset check, the scan flush of the partition's final netlist and that of the whole hierarchy (37 chains, 4,522 shifts) pass. The scan flush does not see the fault above, because it follows the scan path and not the functional one.
-- Flat timing fails on one path, hold at FF, -2.2 ps from ``u_regs/g_port[0].copy_wdata[10]`` into ``u_port0/u_regs/wdata_q[10]``, with a hold buffer of the last round already on it. The round's flat session had read that endpoint at +4.1 ps, inside the 8 ps margin, so the round's reroutes moved it by some 14 ps. Every other flat item passes (setup +8.6 ps at SS, shift-mode hold +8.5 ps at FF).
+- Flat timing fails on one path, hold at FF, -2.2 ps from ``u_regs/g_port[0].copy_wdata[10]`` into ``u_port0/u_regs/wdata_q[10]``, with a hold buffer of the last round already on it. The round's flat session had listed that partition pin (``u_port0/cfg_wdata[10]``) at +4.1 ps, inside the 8 ps margin, and the round's delay buffer on it (``hold_eco_259_0``) takes 29.0 ps of the final path, so the round's flat session and flat timing of the final layout disagree by some 30 ps on this path. Both read the hierarchy through the same script (``flat_design.tcl``); the cause is not found. Every other flat item passes (setup +8.6 ps at SS, shift-mode hold +8.5 ps at FF).
 - The target scripts pass every item but the drop, which they cannot read: core insertion 432.7 to 517.1 ps at SS over 20,473 flops, skew 84.3 ps at SS and 65.8 ps at FF, the SRAM clock pins 82.5 to 155.7 ps ahead of the flops' mean at SS, receive skew 23.0 ps at SS, channels 11.94 to 11.99 um, hold buffers 3.41% of the top's cell area.
 
 =============================  ======================  ======================

@@ -42,7 +42,7 @@ The top's constraints time the MAC inputs against the mean arrival at the partit
 - The rtl check of the top failed on the present RTL (run `make-signoff-5`) on 804 registers of the packer, crossbar and slot output. Synthesis names the packer's sixteen-entry arrays `deficit` and `head_length` in two halves of eight queues, so the netlist's `deficit[1][0]` is queue 8's bit 0 (its cone reads `quantum[88]`), and the check paired it with the RTL's `deficit[1][0]`, queue 1's, by name. Since commit 4b592e2 sign-off compares a copy of the synthesized netlist in which those registers carry their RTL names (`synth_named.v`), and the final stage renames them the same way. On the tree stage's output of run `make-signoff-6`, so renamed, the rtl and equivalence checks pass (6 of 6 items each, run in a scratch folder). No final layout with the renaming has been signed off yet. Why the same names passed in run `make-signoff-3` is not known.
 - A new top layout is needed for the scan fix of commit 87b94ae. Run `make-signoff-6` started it from the placement stage, with the row-end move for every strong clock buffer (commit d0871aa), and had not finished when this was written. Its tree stage's output passes the equivalence check (6 of 6 items, run in a scratch folder), where that of `make-signoff-5` had moved the crossbar's net.
 - Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off), under the early branch's first buffer at a row end beside an SRAM column. The tree stage now moves strong clock buffers that stand between a row end and their rail's first via onto that via before routing (commits 02fe280 and d0871aa). No sign-off has read the drop of such a layout: in run `make-signoff-5` the power and drop checks could not run.
-- Flat hold at FF in run `make-signoff-5`: -2.2 ps from `u_regs/g_port[0].copy_wdata[10]` into `u_port0`, a path that the last hold round's flat session had read at +4.1 ps and buffered. That round's reroutes moved it by some 14 ps, more than its 8 ps margin allows for.
+- Flat hold at FF in run `make-signoff-5`: -2.2 ps from `u_regs/g_port[0].copy_wdata[10]` into `u_port0`, a path whose partition pin the last hold round's flat session had listed at +4.1 ps and given one delay buffer, 29.0 ps of the final path. The round's flat session and flat timing of the final layout therefore disagree by some 30 ps on this path, far more than the 8 ps margin covers. The cause is not found.
 - The tree stage still builds the early branch on placement estimates, and each half of it came out as one long net (run `make-signoff-4`, up to 529.2 ps of slew at SS). The early-branch stages after the hold stage repair it on the routed layout (65.3 ps), but the gates are then balanced a second time, with chains that are only added: `u_regs/g_port[4]`'s copy registers stay 22 ps behind the ungated mean, and the SRAMs of bank pairs 0, 4 and 7 22 to 41 ps behind their target at FF.
 - Thin margins at the top (run `make-signoff-5`): setup +4.0 ps at SS at the output `nbr_out[352]`, whose register hangs on a late leaf behind four delay buffers, and shift-mode hold +3.9 ps at FF. The partition's core spread is 41.2 ps at SS, from the writer's held word behind its own clock gate. Balancing gated branches at their gates (commit 6c9a924, taken back in e4e1cb5) took it to 17.9 ps at the tree stage. It would take a new partition layout and is not in the flow.
 - Mutants 34 (`ibuf_writer`) and 6 (`ibuf_rx_in`) survive in the top's mutants check, which passes (CI on commit 674f476). Mutant 34 only holds the end word of a frame for one cycle when the previous frame's descriptor is pushed in that cycle, which the specification does not time, and mutant 6 flips a bit of a restart word's empty field that nothing reads. No test was added. The record of run `top-hold-1` gives the reasoning, where the same mutant is numbered 32.
