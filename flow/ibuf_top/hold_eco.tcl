@@ -80,8 +80,17 @@ foreach session $sessions {
         utl::error FLW 567 "net [$net getName] of $name reaches no pin of $partition"
       }
     }
-    set count [expr {int(ceil(($margin - $slack) / [dict get $hold_gain $corner]))}]
+    set base_count [expr {int(ceil(($margin - $slack) / [dict get $hold_gain $corner]))}]
     foreach iterm $iterms {
+      # The first buffer at a partition's pin also takes the top's wire off
+      # the partition's input buffer and sharpens that buffer's input, and can
+      # gain nothing: in run make-signoff-5 one such buffer (29.0 ps) made the
+      # path into u_port0's cfg_wdata[10] 7.1 ps faster in flat timing at FF,
+      # which then missed hold by 2.2 ps. Such a chain gets one buffer more.
+      set count $base_count
+      if {[[[$iterm getInst] getMaster] getName] eq "ibuf_port"} {
+        incr count
+      }
       set key [$iterm getId]
       dict set hold_iterms $key $iterm
       if {![dict exists $hold_need $key] || $count > [dict get $hold_need $key]} {
