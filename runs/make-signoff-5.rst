@@ -83,7 +83,15 @@ Commit 4b592e2 therefore gives those registers their RTL names: ``register_names
 The project's checks on the same layout:
 
 - The four-state reset check, the scan flush of the partition's final netlist and that of the whole hierarchy (37 chains, 4,522 shifts) pass. The scan flush does not see the fault above, because it follows the scan path and not the functional one.
-- Flat timing fails on one path, hold at FF, -2.2 ps from ``u_regs/g_port[0].copy_wdata[10]`` into ``u_port0/u_regs/wdata_q[10]``, with a hold buffer of the last round already on it. The round's flat session had listed that partition pin (``u_port0/cfg_wdata[10]``) at +4.1 ps, inside the 8 ps margin, and the round's delay buffer on it (``hold_eco_259_0``) takes 29.0 ps of the final path, so the round's flat session and flat timing of the final layout disagree by some 30 ps on this path. Both read the hierarchy through the same script (``flat_design.tcl``); the cause is not found. Every other flat item passes (setup +8.6 ps at SS, shift-mode hold +8.5 ps at FF).
+- Flat timing fails on one path, hold at FF, -2.2 ps from ``u_regs/g_port[0].copy_wdata[10]`` into ``u_port0/u_regs/wdata_q[10]``, with a hold buffer of the last round already on it. The round's flat session had listed that partition pin (``u_port0/cfg_wdata[10]``) at +4.1 ps, inside the 8 ps margin, and the round's delay buffer on it (``hold_eco_259_0``) takes 29.0 ps of the final path, and yet the path came out faster. Flat sessions on the netlist before and after the round show why::
+
+    before  u_regs/_3703_/Y (INVx1)      cap 15.8  slew 80.8  delay 26.6
+            u_port0/input1949/Y (BUFx2)                       delay 32.0   arrival 364.6
+    after   u_regs/_3703_/Y (INVx1)      cap  8.2  slew 43.3  delay 12.1
+            hold_eco_259_0/Y (BUFx2)                          delay 29.0
+            u_port0/input1949/Y (BUFx2)             slew  7.0  delay 10.4   arrival 357.5
+
+The buffer at the partition's pin took the top's long wire off the partition's input buffer and gave that buffer a sharp input, so the path lost 36.1 ps there against the buffer's 29.0 ps. The hold stage's gain of 9 ps a buffer at FF does not hold for the first buffer at such a pin, and every hold chain at a partition's pin now gets one buffer more (commit edd9598). On this run's inputs to the round that plans 542 buffers at 273 pins, against 380. Every other flat item passes (setup +8.6 ps at SS, shift-mode hold +8.5 ps at FF).
 - The target scripts pass every item but the drop, which they cannot read: core insertion 432.7 to 517.1 ps at SS over 20,473 flops, skew 84.3 ps at SS and 65.8 ps at FF, the SRAM clock pins 82.5 to 155.7 ps ahead of the flops' mean at SS, receive skew 23.0 ps at SS, channels 11.94 to 11.99 um, hold buffers 3.41% of the top's cell area.
 
 =============================  ======================  ======================
