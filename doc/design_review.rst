@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it.
 R1 to R11 are the faults that the review showed, and R12 to R14 were found on the plan afterwards.
 The fixes are in the plan and, where they show at the ports or registers, in *Interface*.
 Runs named ``+test=NAME`` are runs of the top-level testbench, and the other checks are RTL assertions or sign-off runs.
-Every bench run and RTL assertion named below passes on RTL in CI (commit 5bcf357) and on the synthesized and routed netlists of both levels in their sign-off runs (runs ``port-route-3`` and ``top-hold-1``). The sign-off timing items of R2 and R10 pass on the partition and the top (run ``top-hold-1``), where setup is met, and flat timing of the hierarchy meets setup and hold on that layout.
+Every bench run and RTL assertion named below passes on RTL in CI (commit 5bcf357) and on the synthesized and routed netlists of both levels in their sign-off runs (runs ``port-route-3`` and ``top-hold-1``). The sign-off timing items of R2 and R10 pass on the partition and the top (run ``top-hold-1``), where setup is met, and flat timing of the hierarchy meets setup and hold on that layout. R7's receive reset under held bank writes was added to ``+test=resets`` after those runs and has run on RTL only.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ Every bench run and RTL assertion named below passes on RTL in CI (commit 5bcf35
      - A receive reset alone clears the write pointer while the read pointer stays at 17. The Gray jump from 20 to 0 can be captured as 31, a clean capture reads 47 words, and stale words are stored as frames. A short core reset alone likewise pops 20 words of which 17 were delivered.
      - serious
      - Either reset clears both sides of the elastic buffer (pointers, their synchronizers, the writer's open frame), and each side waits until it has seen the other side's synchronized reset.
-     - ``+test=resets``, a receive reset alone on each port in mid-frame and core resets of 1 and 100 cycles in mid-traffic, each followed by a start of frame in the first cycle after the reset ends. Assertions in ``ibuf_elastic`` and ``ibuf_rx_in`` that the fill never passes 32. Scoreboard for stale or repeated frames.
+     - ``+test=resets``, a receive reset alone on each port in mid-frame and core resets of 1 and 100 cycles in mid-traffic, each followed by a start of frame in the first cycle after the reset ends. A receive reset of port 0 in mid-frame while reads of its own stored 2,000-byte frame hold its bank writes through the whole flush, after which the cut frame must never leave and the next frames must leave intact. Assertions in ``ibuf_elastic`` and ``ibuf_rx_in`` that the fill never passes 32. Scoreboard for stale or repeated frames.
    * - R8
      - Admission is decided at the first word, but the length is known only at the end. A 2,064-byte frame overwrites the oldest queued frame, and a 9,000-byte frame laps the ring twice.
      - serious

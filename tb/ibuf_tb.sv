@@ -1273,6 +1273,73 @@ module ibuf_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       for (int i = 0; i < 4; i++) send(p, class_frame(p, 64 + 40 * i, (p + i) % 2 == 1));
     wait_ports_idle();
+    wait_quiet(50, 5000);
+    held_write_cut();
+  endtask
+
+  // Receive reset of port 0 in mid-frame while reads of its own stored 2,000-byte frame hold its
+  // bank writes, so the classifier's word waits from before the flush until after it. A filler
+  // frame of port 1 first takes every credit, so that the stored frame is read back to back once
+  // the downstream lets go. The open frame must still be cut off and the frames after the reset
+  // must leave alone and intact. The flush ends about 13 cycles after the receive reset, so the
+  // stored frame must still be read back to back for 30 cycles after it for the case to hold.
+  localparam int HELD_AFTER_RESET_CYCLES = 30;
+
+  task automatic held_write_cut();
+    frame filler;
+    frame stored;
+    frame open_frame;
+    frame closing;
+    int waited = 0;
+    int empty_slots = 0;
+    longint unsigned reset_end;
+
+    ds_mode = DS_STALL;
+    filler = class_frame(1, 1000, 1'b1);
+    send(1, filler);
+    while (ds_occupancy < DOWNSTREAM_DEPTH && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited == 2000) fail("the filler frame did not fill the stalled downstream");
+    stored = class_frame(0, MAX_FRAME_BYTES, 1'b1);
+    send(0, stored);
+    wait_ports_idle();
+    wait_cycles(300);
+
+    open_frame = class_frame(0, 1000, 1'b1);
+    send(0, open_frame);
+    do @(posedge rx_clk[0]); while (tx_current[0] != open_frame || tx_word[0] < 4);
+    ds_mode = DS_DRAIN;
+    waited = 0;
+    while (!stored.started && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited == 200) fail("the stored 2,000-byte frame did not start within 200 cycles of the release");
+    fork
+      begin
+        receive_reset(0, 3, class_frame(0, 64, 1'b1));
+        reset_end = core_cycles;
+      end
+      while (!stored.delivered) begin
+        @(negedge core_clk);
+        if (!stored.delivered && slot_valid == 4'b0000) empty_slots++;
+      end
+    join
+    $display("receive reset under held writes: the stored frame ended %0d cycles after it, with %0d empty slots",
+             core_cycles - reset_end, empty_slots);
+    if (empty_slots != 0 || core_cycles - reset_end < HELD_AFTER_RESET_CYCLES)
+      fail($sformatf("the stored frame's reads held port 0's writes for %0d cycles after its receive reset, with %0d empty slots",
+                     core_cycles - reset_end, empty_slots));
+    while (!port_idle(0)) @(posedge rx_clk[0]);
+    repeat (RX_RECOVERY_CYCLES) @(posedge rx_clk[0]);
+    closing = class_frame(0, 200, 1'b0);
+    send(0, closing);
+    wait_ports_idle();
+    wait_frame_sent(closing, 5000, "the 200-byte frame after a receive reset under held writes");
+    if (!stored.delivered) fail("the stored 2,000-byte frame was not delivered");
+    if (open_frame.delivered) fail("the frame cut by a receive reset under held writes was delivered");
   endtask
 
   // TEST: REGISTERS
