@@ -31,16 +31,17 @@ Rows of run `make-signoff-5` are of a top layout in which one functional net is 
 
 The RTL last changed at commits d66cff2, 8f902e0 and cac98ad. The APB crossing takes only an acknowledge raised for the request that it waits on, the receive side of the elastic buffer stays stopped for two edges after each flush, so that a receive clock's first edges after power-up cannot open the core side, and the writer sends a stored word to its bank only once the next word shows that its frame goes on. The bench runs `apb_reset,apb_resume`, `runts,restarts` and `late_clocks` fail on the RTL of commit 4326411 and pass on the repaired RTL. A change to `rtl/` needs a reason from a report, a review or a failing test, and a new run of both levels.
 
-The partition `ibuf_port` is signed off on the present RTL: SIGNOFF PASS (signoff 1.6d, 26 checks, `--record`) on the layout of run `make-signoff-4`, built with the flow of commit e4986b0, and its figures are recorded in `runs/signoff.csv`. Its target scripts, the scan flush of its final netlist and the four-state reset check pass on that layout, and the same layout's sign-off in run `make-signoff-5` gave SIGNOFF PASS again (27 checks).
+The partition `ibuf_port` is signed off on the present RTL: SIGNOFF PASS (signoff 1.6d, 26 checks, `--record`) on the layout of run `make-signoff-4`, built with the flow of commit e4986b0, and its figures are recorded in `runs/signoff.csv`. Its target scripts, the scan flush of its final netlist and the four-state reset check pass on that layout, and the same layout's sign-off in run `make-signoff-5` gave SIGNOFF PASS again (27 checks). Run `make-signoff-7` rebuilt it from synthesis on commit e3ef29a, with the same figures, and its sign-off gave SIGNOFF PASS (27 checks).
 
-The top `ibuf_top` is not signed off on the present RTL. Run `make-signoff-5` built its final layout, with two new stages after the hold stage that give the early clock branch's long nets repeaters and balance its gates and SRAMs again (commits 2b1caa2 and 72525a1), and its sign-off gave SIGNOFF FAIL with 24 checks passed, slack among them (every setup and hold item of both modes at SS, TT and FF), drc, lvs, clocks and routing. Equivalence and every gate-level bench run failed on one net: the tree stage's re-stitching of the scan chains had moved the input of a repair buffer that fed both `scan_out[32]` and five crossbar registers, so bit 20 of every segment of column 0 carried the wrong data. Commit 87b94ae fixes the chain's tail walk, which needs a new layout from the placement stage on. Power and drop could not run, since the workload fails on that netlist. The rtl check also failed, on 804 registers of the packer, crossbar and slot output, because it paired registers by names that synthesis had given to other elements of the packer's arrays; commit 4b592e2 gives those registers their RTL names at the final stage and in the netlist that sign-off compares. Flat timing missed hold at FF by 2.2 ps on one path, and the target scripts passed every item that they could read, with a flat core skew of 84.3 ps at SS. *Early branch repeaters and balance on the routed top* (`runs/make-signoff-5.rst`) has the figures. The top's last sign-off that failed only on drop is that of run `make-signoff-3`, on the RTL of commit 4326411 (1.55% on VDD against 1.5%), and its recorded figures are still the top's rows of `runs/signoff.csv`.
+The top `ibuf_top` is not signed off on the present RTL. Run `make-signoff-5` built its final layout, with two new stages after the hold stage that give the early clock branch's long nets repeaters and balance its gates and SRAMs again (commits 2b1caa2 and 72525a1), and its sign-off gave SIGNOFF FAIL with 24 checks passed, slack among them (every setup and hold item of both modes at SS, TT and FF), drc, lvs, clocks and routing. Equivalence and every gate-level bench run failed on one net: the tree stage's re-stitching of the scan chains had moved the input of a repair buffer that fed both `scan_out[32]` and five crossbar registers, so bit 20 of every segment of column 0 carried the wrong data. Commit 87b94ae fixes the chain's tail walk, which needs a new layout from the placement stage on. Power and drop could not run, since the workload fails on that netlist. The rtl check also failed, on 804 registers of the packer, crossbar and slot output, because it paired registers by names that synthesis had given to other elements of the packer's arrays; commit 4b592e2 gives those registers their RTL names at the final stage and in the netlist that sign-off compares. Flat timing missed hold at FF by 2.2 ps on one path, and the target scripts passed every item that they could read, with a flat core skew of 84.3 ps at SS. *Early branch repeaters and balance on the routed top* (`runs/make-signoff-5.rst`) has the figures. The top's last sign-off that failed only on drop is that of run `make-signoff-3`, on the RTL of commit 4326411 (1.55% on VDD against 1.5%), and its recorded figures are still the top's rows of `runs/signoff.csv`. Run `make-signoff-7`, which rebuilds the top from synthesis with the fixes, had not finished when this was written (*Open items*).
 
 The top's constraints time the MAC inputs against the mean arrival at the partitions' receive registers, through one virtual clock per port (*Plan*, Clock plan and budgets), so sign-off judges every functional hold item of the top, and there is no pending row.
 
 ## Open items
 
 - The rtl check of the top failed on the present RTL (run `make-signoff-5`) on 804 registers of the packer, crossbar and slot output. Synthesis names the packer's sixteen-entry arrays `deficit` and `head_length` in two halves of eight queues, so the netlist's `deficit[1][0]` is queue 8's bit 0 (its cone reads `quantum[88]`), and the check paired it with the RTL's `deficit[1][0]`, queue 1's, by name. Since commit 4b592e2 sign-off compares a copy of the synthesized netlist in which those registers carry their RTL names (`synth_named.v`), and the final stage renames them the same way. On the tree stage's output of run `make-signoff-6`, so renamed, the rtl and equivalence checks pass (6 of 6 items each, run in a scratch folder). No final layout with the renaming has been signed off yet. Why the same names passed in run `make-signoff-3` is not known.
-- A new top layout is needed for the scan fix of commit 87b94ae. Run `make-signoff-6` started it from the placement stage, with the row-end move for every strong clock buffer (commit d0871aa), and had not finished when this was written. Its tree stage's output passes the equivalence check (6 of 6 items, run in a scratch folder), where that of `make-signoff-5` had moved the crossbar's net.
+- A new top layout is needed for the fixes of commits 87b94ae, 4b592e2, edd9598 and d0871aa. Run `make-signoff-7` builds it from synthesis on commit e3ef29a. When this was written it had passed the hold stage with no detailed route violation (flow figures: setup +3.3 ps at SS, hold +6.6 ps at FF, core skew 135.2 ps at SS before the early branch stages), and its tree stage's output passes the equivalence check (6 of 6 items, run in a scratch folder), where that of `make-signoff-5` had moved the crossbar's net. The early branch, clock, last hold and final stages, the top's sign-off and the project's checks have not run on it (*Top rebuilt from synthesis with the scan, naming and hold fixes*, `runs/make-signoff-7.rst`).
+- The routing stages check only that every net is routed, not the router's violation count. After a stop on DRT-1231 the slew stage's second route in the same session kept the stopped route's count (4,531 in run `make-signoff-7`), which no shorts of the saved wires matched, and the next stage's route in a session of its own ended with none. Only sign-off's drc and routing checks judge the final layout.
 - Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off), under the early branch's first buffer at a row end beside an SRAM column. The tree stage now moves strong clock buffers that stand between a row end and their rail's first via onto that via before routing (commits 02fe280 and d0871aa). No sign-off has read the drop of such a layout: in run `make-signoff-5` the power and drop checks could not run.
 - Flat hold at FF in run `make-signoff-5`: -2.2 ps from `u_regs/g_port[0].copy_wdata[10]` into `u_port0`, a path whose partition pin the last hold round's flat session had listed at +4.1 ps and given one delay buffer, 29.0 ps of the final path. A session on both netlists read why: before the round the top's inverter drove the long wire into the partition and the partition's input buffer saw an 80.8 ps slope, and the hold buffer at the partition's pin took that wire off both, so the inverter gained 14.5 ps and the input buffer 21.6 ps against the buffer's 29.0 ps, and the path came out 7.1 ps faster. Since commit edd9598 every hold chain at a partition's pin gets one buffer more (on the inputs of run `make-signoff-5`, 542 buffers at 273 pins in place of 380); no layout has been built with it yet.
 - The tree stage still builds the early branch on placement estimates, and each half of it came out as one long net (run `make-signoff-4`, up to 529.2 ps of slew at SS). The early-branch stages after the hold stage repair it on the routed layout (65.3 ps), but the gates are then balanced a second time, with chains that are only added: `u_regs/g_port[4]`'s copy registers stay 22 ps behind the ungated mean, and the SRAMs of bank pairs 0, 4 and 7 22 to 41 ps behind their target at FF.
