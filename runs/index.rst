@@ -71,7 +71,7 @@ make-signoff-7 top   e3ef29a     hold stage   +3.3 (flow)        0         +6.6 
 - ``make-signoff-3``: ``make signoff`` from a clean checkout after the RTL repairs of commit f03b3f4 and the top's new MAC input constraints. The partition failed its first sign-off on two crossing names and the recorded count of excepted endpoints, and passed after commit 229aa83 (SIGNOFF PASS, 26 checks, recording run), and again on the files of 7756f02 (27 checks). The top's slew stage stopped once on a partition bus pin (fixed in 888010b). Its first sign-off, the first to judge every functional hold item, failed on shift-mode hold at SS, clock-pin slew at TT and static drop, and flat timing on hold at FF. The last repair stages of commits 7b214a6 to f4eb41d followed, and the third sign-off (second row, ``--record``) failed only on static drop on VDD, 1.55% against 1.5%. See *make signoff after the three RTL repairs*.
 - ``make-signoff-4``: ``make signoff`` from a clean checkout after the RTL repairs of commits d66cff2, 8f902e0 and cac98ad and the top's new tree steps. The partition's ECO stage now swaps to the 10 ps margin (commit e4986b0), and the partition passed sign-off on the second try (SIGNOFF PASS, 26 checks, recording run), the first failing only the record check on figures that moved with the RTL. The top's flow stopped in its last hold round on the early branch's eastern taps over the slew limit (529.2 ps at SS), with the flow figures after the hold stage in the second row and a core skew of 114.5 ps in the flow. See *make signoff after the repairs of the APB crossing, the writer and the receive start*.
 - ``make-signoff-5``: ``make signoff`` in the build folder of ``make-signoff-4`` with two new stages after the hold stage that put repeaters on the early branch's long nets and balance its gates and SRAMs again (commits 2b1caa2 and 72525a1). The early branch's worst input slew fell from 529.2 to 65.3 ps at SS and flat core skew read 84.3 ps at SS. Sign-off failed (SIGNOFF FAIL, 24 checks passed, slack among them) on equivalence and the gate-level runs, from a functional net that the tree stage's scan re-stitching moved (fixed in 87b94ae), on the rtl check, which paired registers by names that synthesis gives to other elements of the packer's arrays (fixed in 4b592e2), and on power and drop, which could not run. Flat timing failed on one hold path at FF (-2.2 ps). See *Early branch repeaters and balance on the routed top*.
-- ``make-signoff-7``: ``make signoff`` from a clean checkout of commit e3ef29a, with the top's fixes of commits 87b94ae, 4b592e2, edd9598 and d0871aa. The partition came out figure for figure as in ``make-signoff-4`` (SIGNOFF PASS, 27 checks). The top's tree stage output passes the equivalence check, and the top had passed the hold stage with no route violation (flow figures in the second row) when these rows were written; its later stages and sign-off had not run. The slew stage's second route after a DRT-1231 stop kept the stopped route's count of 4,531 violations, which the saved wires do not have. See *Top rebuilt from synthesis with the scan, naming and hold fixes*.
+- ``make-signoff-7``: ``make signoff`` from a clean checkout of commit e3ef29a, with the top's fixes of commits 87b94ae, 4b592e2, edd9598 and d0871aa. The partition came out figure for figure as in ``make-signoff-4`` (SIGNOFF PASS, 27 checks). The top's tree stage output passes the equivalence check, and the top had passed the hold and early split stages with no route violation (flow figures of the hold stage in the second row) when these rows were written; its later stages and sign-off had not run. The slew stage's second route after a DRT-1231 stop kept the stopped route's count of 4,531 violations, which the saved wires do not have. See *Top rebuilt from synthesis with the scan, naming and hold fixes*.
 
 The lint check in ``make ci`` was seen to fail (exit 2) on a copy of the RTL with a semicolon removed from ``ibuf_xbar``.
 The floorplan check (``scripts/check_floorplan.py``) was seen to fail (exit 1) on a copy of the placed DEF with ``rx_clk`` moved to the south edge.

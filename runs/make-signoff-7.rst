@@ -61,4 +61,5 @@ The hold stage put 1,007 hold buffers at 657 endpoints.
 Not run yet
 -----------
 
-When this record was written the early split stage was running. The early balance, clock, last hold and final stages, the top's sign-off, the scan flushes, the four-state reset check, flat timing and the target scripts have not run on this layout.
+The early split stage found one early branch net over 300 ps at SS (``clknet_1_1_0_core_clock_early``, 584.2 ps at its slowest pin), put 20 repeaters on it, and its route ended with no violation.
+When this record was written the early balance stage was running. It, the clock, last hold and final stages, the top's sign-off, the scan flushes, the four-state reset check, flat timing and the target scripts have not run on this layout.

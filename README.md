@@ -40,7 +40,7 @@ The top's constraints time the MAC inputs against the mean arrival at the partit
 ## Open items
 
 - The rtl check of the top failed on the present RTL (run `make-signoff-5`) on 804 registers of the packer, crossbar and slot output. Synthesis names the packer's sixteen-entry arrays `deficit` and `head_length` in two halves of eight queues, so the netlist's `deficit[1][0]` is queue 8's bit 0 (its cone reads `quantum[88]`), and the check paired it with the RTL's `deficit[1][0]`, queue 1's, by name. Since commit 4b592e2 sign-off compares a copy of the synthesized netlist in which those registers carry their RTL names (`synth_named.v`), and the final stage renames them the same way. On the tree stage's output of run `make-signoff-6`, so renamed, the rtl and equivalence checks pass (6 of 6 items each, run in a scratch folder). No final layout with the renaming has been signed off yet. Why the same names passed in run `make-signoff-3` is not known.
-- A new top layout is needed for the fixes of commits 87b94ae, 4b592e2, edd9598 and d0871aa. Run `make-signoff-7` builds it from synthesis on commit e3ef29a. When this was written it had passed the hold stage with no detailed route violation (flow figures: setup +3.3 ps at SS, hold +6.6 ps at FF, core skew 135.2 ps at SS before the early branch stages), and its tree stage's output passes the equivalence check (6 of 6 items, run in a scratch folder), where that of `make-signoff-5` had moved the crossbar's net. The early branch, clock, last hold and final stages, the top's sign-off and the project's checks have not run on it (*Top rebuilt from synthesis with the scan, naming and hold fixes*, `runs/make-signoff-7.rst`).
+- A new top layout is needed for the fixes of commits 87b94ae, 4b592e2, edd9598 and d0871aa. Run `make-signoff-7` builds it from synthesis on commit e3ef29a. When this was written it had passed the hold stage (flow figures: setup +3.3 ps at SS, hold +6.6 ps at FF, core skew 135.2 ps at SS before the early branch stages) and the early split stage, each route with no violation, and its tree stage's output passes the equivalence check (6 of 6 items, run in a scratch folder), where that of `make-signoff-5` had moved the crossbar's net. The early balance, clock, last hold and final stages, the top's sign-off and the project's checks have not run on it (*Top rebuilt from synthesis with the scan, naming and hold fixes*, `runs/make-signoff-7.rst`).
 - The routing stages check only that every net is routed, not the router's violation count. After a stop on DRT-1231 the slew stage's second route in the same session kept the stopped route's count (4,531 in run `make-signoff-7`), which no shorts of the saved wires matched, and the next stage's route in a session of its own ended with none. Only sign-off's drc and routing checks judge the final layout.
 - Static drop at the top: 1.55% on VDD against 1.5% (run `make-signoff-3`, sign-off), under the early branch's first buffer at a row end beside an SRAM column. The tree stage now moves strong clock buffers that stand between a row end and their rail's first via onto that via before routing (commits 02fe280 and d0871aa). No sign-off has read the drop of such a layout: in run `make-signoff-5` the power and drop checks could not run.
 - Flat hold at FF in run `make-signoff-5`: -2.2 ps from `u_regs/g_port[0].copy_wdata[10]` into `u_port0`, a path whose partition pin the last hold round's flat session had listed at +4.1 ps and given one delay buffer, 29.0 ps of the final path. A session on both netlists read why: before the round the top's inverter drove the long wire into the partition and the partition's input buffer saw an 80.8 ps slope, and the hold buffer at the partition's pin took that wire off both, so the inverter gained 14.5 ps and the input buffer 21.6 ps against the buffer's 29.0 ps, and the path came out 7.1 ps faster. Since commit edd9598 every hold chain at a partition's pin gets one buffer more (on the inputs of run `make-signoff-5`, 542 buffers at 273 pins in place of 380); no layout has been built with it yet.
